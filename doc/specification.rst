@@ -1,0 +1,336 @@
+..
+   ==========================================================================
+   specification.rst      Caliban-DSK design specification
+   ==========================================================================
+
+==============================
+Caliban-DSK specification
+==============================
+
+1. Design
+=========
+
+Caliban-DSK is the resize deskew store between the eight FlexO FEC decoders
+and the OTUCn framer of a 1.6 Tb/s OTN line chip. It aligns the 200G FlexO
+members of one group, releases them together on a common multiframe, and
+delivers the ODUC16 signal as sixteen 100G slices in logical order on one
+2,048-bit valid-qualified bus. A group is resized at a multiframe boundary,
+and across a resize each remaining member's words appear once and in order.
+
+The block is built on ASAP7 for 1.41 GHz (0.709 ns) at the slow corner (SS,
+0.63 V, 100 C). It has two levels. The partition ``deskew_lane`` is hardened
+once and placed eight times, one for each member. The top ``caliban_dsk``
+holds the eight partitions, the pointer engine, the crossbar and the
+configuration decoder. Ports, packets and registers are given in the
+Caliban-DSK interface document.
+
+2. Sizes
+========
+
+The planned sizes are given in Table 1. The cell figures are the
+requirement's estimates until the first synthesis replaces them.
+
+.. table:: Table 1. Planned sizes
+
+   =========  ===============  =========  ===============  ==========================
+   level      module           instances  cells, estimate  SRAM macros
+   =========  ===============  =========  ===============  ==========================
+   partition  ``deskew_lane``  8          30,000 each      4 ``fakeram_256x128`` each
+   top        ``caliban_dsk``  1          37,000 own       none of its own
+   block                                  277,000          32
+   =========  ===============  =========  ===============  ==========================
+
+``MEMBERS`` on ``caliban_dsk`` is the number of partitions built, 5 to 8, and
+is set to 8. A group holds 0 or 5 to ``MEMBERS`` active members at run time.
+
+3. Clocks, modes and resets
+===========================
+
+The two clocks are given in Table 2. They are asynchronous. Uncertainty is
+25 ps for setup and 8 ps for hold, with 5% on-chip variation on cells and
+nets, early and late, at the SS, TT and FF corners.
+
+.. table:: Table 2. Clocks
+
+   ===========  ==========================  ===============  =============================
+   clock        functional mode             scan shift mode  domain
+   ===========  ==========================  ===============  =============================
+   ``clk``      0.709 ns (1.41 GHz)         10 ns            datapath and control
+   ``cfg_clk``  2.5 ns (400 MHz)            10 ns            management ring and registers
+   ===========  ==========================  ===============  =============================
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1). Every flop is a scan flop except the
+first stage of each synchronizer. Wide registers are clock-gated on their
+load enable through a clock-gate wrapper around the kit's ICG cell, whose
+test enable is ``scan_en``.
+
+Each reset passes through a reset synchronizer in its own domain. The
+synchronized core reset runs through a pipeline of equal depth to every
+partition and to the top's own registers, and acts synchronously, since the
+kit's scan flops have no asynchronous clear. Table 3 gives the depths.
+
+.. table:: Table 3. Reset paths
+
+   ==============  ============  ==================  ==========================================
+   reset           synchronizer  pipeline            registers in reset
+   ==============  ============  ==================  ==========================================
+   ``rst_n``       2 flops       3 at the top, then the partition's input flop (the top's own logic gets the same depth)   6 edges after ``rst_n`` is sampled low
+   ``cfg_rst_n``   2 flops       1                   3 edges after ``cfg_rst_n`` is sampled low
+   ==============  ============  ==================  ==========================================
+
+What each reset does alone, its minimum length and the outcome against a
+pending commit are given in the interface document, Sections 4.5 and 5. In
+``test_mode`` the synchronizers are bypassed.
+
+4. Partition
+============
+
+4.1 Pipeline
+------------
+
+The partition's pipeline is given in Table 4, counted from edge c, at which
+a word is captured at the partition's pins.
+
+.. table:: Table 4. Partition pipeline
+
+   ======  =====================================================================
+   edge    stage
+   ======  =====================================================================
+   c       capture registers at the ``in_`` pins
+   c+1     marker check stage; ``sts_`` registers report the word
+   c+2     bank holding register of the word's bank
+   c+3     SRAM write, in the first write slot at or after c+3 (c+3 or c+4)
+   c+4     SRAM read, in the read slot after the write (c+4 or c+5)
+   c+5     staging register (c+5 or c+6)
+   ======  =====================================================================
+
+A word captured at edge c is therefore in staging after edge c+6 at the
+latest, for any valid pattern, once its lane is released and its bank's
+staging has room. This bound is D = 6.
+
+4.2 Marker lock
+---------------
+
+Marker lock counts valid words in frame and multiframe position, with
+``LANE_FRAME_WORDS`` and ``LANE_MULTIFRAME_FRAMES``. A marker word is good when
+``in_marker`` is set at the expected position, its group ID and instance ID
+equal the expected IDs, and its MFN is one more than the previous marker's.
+The states are given in Table 5.
+
+.. table:: Table 5. Marker lock states
+
+   =========  ==================================================================================
+   state      behaviour
+   =========  ==================================================================================
+   hunt       a marker word with the expected IDs starts the position counters at itself, with its MFN, and moves to presync
+   presync    a good marker at the next expected position counts; the third good marker in a row declares lock; a bad marker, or a marker flag anywhere else, returns to hunt
+   lock       a good marker clears the bad count; a bad marker (no marker flag, a wrong ID or a wrong MFN at the expected position) counts, and the third in a row loses lock and returns to hunt; marker flags elsewhere are ignored
+   =========  ==================================================================================
+
+While locked, a marker at its expected position with a wrong ID pulses
+``sts_id_error``, and a word whose ``in_frame_start`` differs from its
+position in the frame pulses ``sts_frame_error``. The expected MFN advances
+at every expected position, good or bad.
+
+An armed switch for multiframe N acts at the expected position whose expected
+MFN is N: the next IDs become the expected IDs before that marker is checked.
+
+4.3 Deskew store
+----------------
+
+The store holds 512 words of 256 bits in four ``fakeram_256x128`` macros
+behind an SRAM wrapper. Word w lies in bank w[0] at row w[8:1]. Macro A0
+holds bits 127:0 of even words and A1 bits 127:0 of odd words. B0 and B1 hold
+bits 255:128 of even and odd words. The even bank (A0, B0) and the odd bank
+(A1, B1) each have their own chip enable, write enable and address. The low
+datapath serves A0 and A1, and the high datapath serves B0 and B1.
+
+Cycles alternate between a write slot and a read slot, the same in both
+banks. Each bank has a holding register for one word. A captured word goes
+into its bank's holding register two edges after capture, and the register
+is written in the next write slot. Two words of one row arrive together in
+one write slot when they come on consecutive cycles ahead of it; otherwise a
+word is written alone into its own bank, and its partner follows in a slot of
+its own. Consecutive words always lie in different banks, so two write slots
+never compete for one bank, and the holding register is free again before
+the bank's next word arrives. No word waits for its partner, which bounds D
+for any valid pattern.
+
+The write pointer of an enabled lane runs freely around the store. The
+partition records the word address and MFN of the last good marker.
+
+4.4 Read staging
+----------------
+
+Read staging holds two words of each bank, which is two rows, and tracks each
+bank's half separately. A release starts the read pointer at the recorded
+marker word, which may lie in the odd bank. Staging then prefetches each word
+in the read slot after it is written, as long as its bank has room, counting
+the entry that a strobe frees in the same cycle. One read strobe moves one
+word into the ``out_`` registers. An assertion in the partition checks that
+every strobe finds its word in staging.
+
+In ``test_mode`` the SRAMs are held deselected, so that scan patterns never
+write them.
+
+5. Pointer engine
+=================
+
+5.1 Counts
+----------
+
+The engine keeps, for each member, its lock state, the MFN of its last good
+marker, the words that have arrived since that marker, and its count of
+words that have arrived and have not been read. Each is updated from the
+member's ``sts_`` outputs after the status transport. The engine registers
+each decision once, and the decision reaches all partitions through the
+command transport in the same later cycle.
+
+The depths that the readiness rule rests on are given in Table 6.
+
+.. table:: Table 6. Depths of the readiness rule
+
+   =====  ======  =============================================================================
+   name   cycles  path
+   =====  ======  =============================================================================
+   D      6       capture at the partition pins to the word in staging
+   S      3       partition ``sts_`` register to the engine's count register (two transport stages and the count)
+   B      3       engine decision register to the partition's command register (two transport stages and the command register)
+   =====  ======  =============================================================================
+
+A word captured at edge c is reported at edge c+1 and counted at edge c+4.
+The earliest decision that may strobe it is registered at edge c+5, reaches
+the partition at edge c+8 and loads ``out_`` at edge c+9. Staging holds the
+word from edge c+6, so the rule c + D - B <= decision holds with two cycles
+to spare, and a strobe is issued in each cycle in which every member in the
+readiness test has a count of at least one.
+
+5.2 Group states
+----------------
+
+The engine has three group states.
+
+Idle
+   No group is released, after reset or after a drop. A commit takes effect
+   at once. When every active member is locked, reports the same MFN K for
+   its last good marker and has at most 448 words since that marker, the
+   engine releases all of them at K. Each count is then the member's words
+   since marker K, and the engine enters running.
+
+Running
+   A common read strobe is issued in each cycle in which every member in the
+   readiness test holds the next word. A member enters the readiness test 6
+   cycles after its release (the prime delay), so that staging holds its
+   first word before the first strobe reaches it.
+
+Drop
+   When an active member loses lock, or a count would pass 496 words (the
+   store's 512 words less 16 in flight), the group is dropped. The engine
+   stops every lane, counts the drop, and returns to idle in the next cycle.
+
+5.3 Commit in a running group
+-----------------------------
+
+A commit in a running group may admit members, retire members and give new
+logical positions and instance IDs. It may change the group ID. A commit that
+changes the frame sizes is refused. It proceeds in these steps.
+
+1. Each admitted member is given its enable and its new IDs at once over the
+   settings bus, because it is not active yet.
+2. The engine waits until every admitted member reports lock. If one has not
+   locked when four markers of the group have arrived since the commit (the
+   markers of the active member of lowest index), the commit ends with admit
+   timeout, the admitted members are disabled again, and the group is
+   unchanged.
+3. The next IDs of every member of the new group are written over the
+   settings bus.
+4. The engine names multiframe N, the first whose marker has reached no
+   active member. It is one more than the largest MFN reported by an active
+   member, or two more when a member that reported that MFN has 32 words or
+   fewer left before its next marker, since that marker could reach the
+   partition's check before the switch command does (the status and command
+   transports take S + B + 1 cycles, and the partition checks a marker one
+   cycle after capture).
+5. The switch command for N goes to every member of the new group in one
+   cycle.
+6. Each admitted member is primed when its marker N has arrived, which may be
+   before N is named if it leads the group: the engine sends it a release at
+   N, sets its count to its words since marker N, and lets it enter the
+   readiness test after the prime delay.
+7. The strobe that reads the first word of multiframe N is the switch strobe.
+   It waits until every admitted member is primed and ready. From it on, the
+   readiness test, the map and ``slice_enable`` are those of the new group,
+   and the map and ``slice_enable`` reach the crossbar with the words of that
+   strobe. Retired members are stopped and disabled after it.
+8. The commit ends with the result applied.
+
+A drop during these steps ends them. The group goes idle, and the pending
+settings are applied at once, with the result applied.
+
+5.4 Commit in an idle group
+---------------------------
+
+A valid commit in an idle group writes every partition's settings (enable,
+IDs, frame sizes), applies the active set, the map and ``slice_enable``,
+stops every lane, and ends with the result applied. A commit with no active
+member leaves the engine idle.
+
+6. Top datapath
+===============
+
+Transport registers in the north strip carry ``out_`` words, ``sts_``,
+``ctl_`` and the settings bus between the partitions and the centre, at two
+stages for every partition in each direction. The crossbar sits at the centre
+in front of the output registers. Logical position p takes the word of the
+member that the applied map assigns to p, and the output registers load the
+crossbar's result. The map and ``slice_enable`` are delayed from the engine's
+decision by the depth of the command transport, the ``out_`` register and the
+data transport, so that they change with the words of the switch strobe.
+
+7. Configuration
+================
+
+The configuration decoder sits at the west end, next to its pins, in the
+``cfg_clk`` domain. It forwards and answers packets with a fixed delay of
+three cycles (interface document, Section 4). Settings are written into a
+bank in the ``cfg_clk`` domain. Only the commit crosses into the ``clk``
+domain, by a four-phase request and acknowledge handshake through two-flop
+synchronizers, and the core copies the held bank when it accepts the
+request. The result travels back with the acknowledge as held data.
+
+Status is mirrored into the ``cfg_clk`` domain by a four-phase handshake that
+repeats continuously. The core loads a hold register when it sees the
+request, and the configuration side copies it into the mirror when it sees
+the acknowledge. A core-ready level crosses through its own synchronizer.
+
+Settings reach the partitions over the narrow settings bus in the ``clk``
+domain. Address and data are shared by all partitions, and each partition
+has its own strobe. The settings writer issues one write per cycle.
+
+8. Latency
+==========
+
+The latency of the last member of a group, from its partition pins to the
+block outputs without contention, is given in Table 7, with the word captured
+at edge c.
+
+.. table:: Table 7. Latency
+
+   =====================================================  ======
+   step                                                   edge
+   =====================================================  ======
+   capture at the partition pins                          c
+   ``sts_`` report                                        c+1
+   status transport, two stages                           c+3
+   count in the engine                                    c+4
+   decision register (strobe)                             c+5
+   command transport, two stages                          c+7
+   partition command register                             c+8
+   ``out_`` register                                      c+9
+   data transport, two stages                             c+11
+   crossbar and output register                           c+12
+   =====================================================  ======
+
+The latency is 12 cycles against the limit of 16. Four cycles remain for
+transport stages that the floorplan may need.
