@@ -1,0 +1,127 @@
+# ============================================================================
+# Makefile          Caliban-DSK build
+# ============================================================================
+
+BUILD := build
+LANE  := deskew_lane
+TOP   := caliban_dsk
+
+include flow/asap7.mk
+include tools/tools.mk
+
+.PHONY: all synth floorplan place views early check check-floorplan check-floorplan-cases clean-layout
+
+all: place
+
+# ----------------------------------------------------------------------------
+# RTL file lists
+# ----------------------------------------------------------------------------
+
+LANE_DESIGN := designs/$(LANE).json
+TOP_DESIGN  := design.json
+LANE_FILES  ?= $(BUILD)/$(LANE)/files.f
+TOP_FILES   ?= $(BUILD)/$(TOP)/files.f
+
+$(BUILD)/$(LANE)/files.f: $(LANE_DESIGN) scripts/design_files.py
+	mkdir -p $(@D)
+	python3 scripts/design_files.py $< > $@
+
+$(BUILD)/$(TOP)/files.f: $(TOP_DESIGN) scripts/design_files.py
+	mkdir -p $(@D)
+	python3 scripts/design_files.py $< > $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(eval $(call synthesis_rule,$(LANE),$(LANE_FILES),))
+$(eval $(call synthesis_rule,$(TOP),$(TOP_FILES),$(LANE)))
+
+synth: $(BUILD)/$(LANE)/synth.v $(BUILD)/$(TOP)/synth.v
+
+# ----------------------------------------------------------------------------
+# Partition layout
+# ----------------------------------------------------------------------------
+
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/asap7.mk
+
+$(eval $(call layout_rule,$(LANE),floorplan,$(BUILD)/$(LANE)/synth.v constraints/$(LANE).func.sdc))
+$(eval $(call layout_rule,$(LANE),scan,$(BUILD)/$(LANE)/floorplan.odb))
+$(eval $(call layout_rule,$(LANE),pdn,$(BUILD)/$(LANE)/scan.odb))
+$(eval $(call layout_rule,$(LANE),place,$(BUILD)/$(LANE)/pdn.odb))
+$(eval $(call views_rule,$(LANE),$(BUILD)/$(LANE)/place.odb))
+
+# ----------------------------------------------------------------------------
+# Top layout, on the partition's abstract and timing views
+# ----------------------------------------------------------------------------
+
+LANE_VIEWS := $(BUILD)/$(LANE)/views
+BLOCK_VIEWS_$(TOP) := BLOCK_LEFS=$(LANE_VIEWS)/$(LANE).lef \
+                      BLOCK_LIBERTY_SS=$(LANE_VIEWS)/$(LANE)_SS.lib \
+                      BLOCK_LIBERTY_TT=$(LANE_VIEWS)/$(LANE)_TT.lib \
+                      BLOCK_LIBERTY_FF=$(LANE_VIEWS)/$(LANE)_FF.lib
+
+$(eval $(call layout_rule,$(TOP),floorplan,$(BUILD)/$(TOP)/synth.v constraints/$(TOP).func.sdc $(BUILD)/$(LANE)/views.odb))
+$(eval $(call layout_rule,$(TOP),scan,$(BUILD)/$(TOP)/floorplan.odb))
+$(eval $(call layout_rule,$(TOP),pdn,$(BUILD)/$(TOP)/scan.odb))
+$(eval $(call layout_rule,$(TOP),place,$(BUILD)/$(TOP)/pdn.odb))
+
+# ----------------------------------------------------------------------------
+# Stage targets
+# ----------------------------------------------------------------------------
+
+floorplan: $(BUILD)/$(LANE)/floorplan.odb $(BUILD)/$(TOP)/floorplan.odb
+place:     $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
+views:     $(BUILD)/$(LANE)/views.odb
+
+lane-%: $(BUILD)/$(LANE)/%.odb ;
+top-%:  $(BUILD)/$(TOP)/%.odb ;
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Constraints and taps of each placed level, before routing
+early: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
+	signoff run signoff/$(LANE).toml --early $(BUILD)/$(LANE)/place.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def
+
+# Floorplan and scan targets on the placed databases, and on the bad cases
+# under tests/cases, each of which must be seen to fail.
+CHECK_CASES := $(wildcard tests/cases/check_floorplan_*.tcl)
+
+check: check-floorplan
+
+check-floorplan: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
+	env CHECK_BLOCK=$(LANE) $(ROUTER_RUN) scripts/check_floorplan.tcl
+	env CHECK_BLOCK=$(TOP) $(BLOCK_VIEWS_$(TOP)) $(ROUTER_RUN) scripts/check_floorplan.tcl
+
+check-floorplan-cases: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
+	for case in $(CHECK_CASES); do \
+	    block=$$(sed -n 's/^# block: *//p' $$case); \
+	    log=$(BUILD)/$$block/$$(basename $$case .tcl).log; \
+	    if env CHECK_BLOCK=$$block CHECK_EDIT=$$case $(BLOCK_VIEWS_$(TOP)) $(ROUTER_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "$$case: the check passed a bad input"; exit 1; \
+	    elif ! grep -q '^MISS' $$log; then \
+	        echo "$$case: the check stopped without a verdict"; tail -5 $$log; exit 1; \
+	    else \
+	        echo "$$case: failed as it must"; grep '^MISS' $$log; \
+	    fi; \
+	done
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-flow
+
+ci: ci-flow
+
+ci-flow: place views check-floorplan check-floorplan-cases early
+
+# ----------------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------------
+
+clean-layout:
+	rm -f $(BUILD)/$(LANE)/*.odb $(BUILD)/$(TOP)/*.odb

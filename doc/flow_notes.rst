@@ -1,0 +1,247 @@
+..
+   ==========================================================================
+   flow_notes.rst      Floorplan, budgets and layout rules of the flow
+   ==========================================================================
+
+=====================
+Caliban-DSK flow notes
+=====================
+
+The partition ``deskew_lane`` is laid out first, on its own synthesized
+netlist, and the top ``caliban_dsk`` is then laid out around eight copies of
+its abstract and timing model. Both levels are timed at the slow corner (SS,
+0.63 V, 100 C) with scan flops, clock gates, 5% on-chip variation on cells and
+nets and 25 ps of setup uncertainty. Times are in ps and loads in fF, as the
+kit's Liberty gives them.
+
+1. Partition floorplan
+======================
+
+1.1 Outline
+-----------
+
+The partition's height is set by the macro row: 84 um of SRAM, 332 rows of
+0.27 um (89.64 um) of core and a die of 91.008 um, a whole number of M6
+tracks. Its width follows from the area. The core holds the synthesized
+cells with every flop counted at its scan twin, 20% more for the clock tree,
+repair and the hold buffers in front of the SRAM inputs, and the four macros,
+at 62% utilization:
+
+    core width = (1.2 x scan cell area + macro area) / (0.62 - 0.005) / 89.64 um
+
+Taps count towards the utilization and took 0.43% of the first core, so
+0.5% of the core is set aside for them. The width is rounded up to 0.432 um, a common multiple of the site width and
+the M5 pitch. Table 1 gives the figures of the first synthesis of the RTL.
+
+.. table:: Table 1. Partition outline from synthesis
+
+   ============================  ==============
+   quantity                      value
+   ============================  ==============
+   cells, synthesized            5,695
+   cell area with scan flops     1,183.3 um2
+   macro area, 4 x 16.72 x 84    5,617.9 um2
+   core                          127.872 x 89.640 um
+   die                           130.032 x 91.008 um
+   ============================  ==============
+
+The partition came out at a fifth of the planned cell count, so its outline
+is 130 um wide instead of the planned 180 um. The macros fill 49% of the
+core, which leaves the datapaths 29.4 um wide.
+
+1.2 Macros and pins
+-------------------
+
+The macros stand in one row, ten rows above the core's lower edge, in the
+order A0, low datapath, A1, B0, high datapath, B1. The kit's macro has all
+its pins on its west edge, so A0 and B0 are mirrored (MY) to face their
+datapaths, and A1 and B1 stay in R0. A1 and B0 stand back to back, 2.16 um
+apart, which is the row halo on both sides. Each macro is found by its master
+name and told apart by the bank in its instance name.
+
+Pins are on M5, spread over the width that they serve. Table 2 gives their
+places.
+
+.. table:: Table 2. Partition pins
+
+   =====================================  =====  ============================================
+   pins                                   edge   place
+   =====================================  =====  ============================================
+   ``in_data[127:0]``, flags              south  under the low datapath
+   ``in_data[255:128]``                   south  under the high datapath
+   ``out_data[127:0]``, flags             north  over the low datapath
+   ``out_data[255:128]``                  north  over the high datapath
+   ``sts_*``, ``clk``, ``rst_n``, ``ctl_*``  north  12 um at the middle, over A1 and B0
+   ``set_*``, scan                        north  east of the middle group, over B0
+   =====================================  =====  ============================================
+
+2. Partition port budgets
+=========================
+
+The partition is timed against its own clock pin with ideal clocks, so each
+budget is the part of the period that the top uses outside the partition's
+pins. Every partition input is captured by a flop next to its pin, and every
+output is driven by a flop, so the inside of each path is a port buffer, a
+short wire and a setup or clock-to-output time.
+
+Member inputs come from the top's south pins through the 5.2 um south strip,
+where each passes one port buffer. Commands, settings, the synchronous reset
+and scan come from transport flops in the top's north strip next to the
+partition's north edge, and words and status go to such flops. The top's
+share of the 120 ps skew across the hierarchy is taken as 60 ps on every
+north path. Table 3 gives the derivation.
+
+.. table:: Table 3. Partition port budgets
+
+   ========================  ===========================================================  ========  ======
+   ports                     outside the partition                                         sum       budget
+   ========================  ===========================================================  ========  ======
+   ``in_*``                  top input budget 285, port buffer and strip wire 25, margin 20  330       330
+   ``ctl_*``, ``set_*``,     transport flop clock-to-output 70, wire and buffer 45,          175       200
+   ``rst_n``, ``scan_in``    skew 60
+   ``out_*``, ``sts_*``,     wire and buffer 45, transport flop setup 30, skew 60            135       200
+   ``scan_out``
+   ========================  ===========================================================  ========  ======
+
+All minimum delays are 0. In shift mode every port has 4 ns, 40% of the
+10 ns period, each way.
+
+3. Top floorplan
+================
+
+3.1 Outline
+-----------
+
+The partitions stand in one row on the south strip, four on each side of the
+centre, in member order from west to east and all in orientation N. Each is
+found by the ``member_valid`` port that its ``in_valid`` pin reads. x
+positions are on a 0.432 um grid and y positions on a 0.192 um grid, so the
+partitions' M4, M5 and M6 tracks coincide with the top's.
+
+.. table:: Table 4. Top outline
+
+   ==============================  ==================================
+   quantity                        value
+   ==============================  ==================================
+   south strip                     5.184 um (port buffers)
+   partition row                   91.008 um
+   north strip                     56.064 um
+   height                          152.256 um
+   channels                        10.8 um
+   west and east margins           4.32 um
+   centre                          110.16 um
+   width                           1,223.856 um
+   long side over short side       8.04
+   ==============================  ==================================
+
+The north strip carries, at its widest cut next to the centre, four 259-bit
+words, four sets of ``sts_`` and ``ctl_`` signals, the settings bus, status
+and the clock trunk, about 1,200 wires. M4 and M6 give 36.5 tracks per um of
+height, 25.5 at 70%, so the wires need 47 um. The rest of the 56 um holds the
+rows of transport registers and the M6 supply pairs. The centre was planned
+at 110 um from its 4,100 vertical wires on M3, M5 and M7 at 70% of their
+tracks (M7 less its reserved quarter). Should the partitions come out
+narrower, the centre takes any width that the long side still lacks for
+eight times the short side.
+
+3.2 Pins
+--------
+
+Each member's pins lie on the south edge straight under the partition pins
+that they feed, so the south strip holds only vertical wires and port
+buffers. The slice outputs and their flags and enables lie in slice order on
+the north edge, centred on the die, on every second M5 track (198 um).
+``clk`` and ``rst_n`` are at the middle of the south edge, and the
+configuration ring, the scan ports, ``scan_en`` and ``test_mode`` are on the
+west edge on M4.
+
+3.3 Transport stages
+--------------------
+
+Each of the four transport pipelines of a partition (words, status,
+commands, settings) has two stages. The stage that meets the partition, the
+first for words and status and the last for commands and settings, is held
+in a region 16 um deep in the north strip right over the partition, which is
+what the partition's north budgets assume. The other stage is held in a
+region 30 um wide two thirds of the way from the partition's middle to the
+die's centre, so that no hop of the run is much longer than a third of it.
+The crossbar, the pointer engine and the configuration decoder are placed by
+timing alone.
+
+4. Manufacturability rules in the layout
+========================================
+
+The rules hold from the first placement on. Table 5 lists how each is laid
+out.
+
+.. table:: Table 5. Rules and their implementation
+
+   ==============================  ===========================================================
+   rule                            implementation
+   ==============================  ===========================================================
+   reserved M6 tracks, partition   a wire-wide M6 obstruction on every fifth track (tracks
+                                   5n of the die's grid), across the full width
+   reserved M6 tracks, top         the same tracks (top tracks 5n+1) from the west edge to the
+                                   east edge across the partition row
+   reserved M7 tracks, top         a wire-wide M7 obstruction on every fourth track (4n)
+                                   over the whole die
+   padding                         one site on each side of every library cell with six or
+                                   more signal pins, the list taken from the loaded libraries
+   signal layers                   M2 to M6 in the partition, M2 to M7 at the top
+   clock trunks                    M5 and M6 in the partition, M6 and M7 at the top
+   ==============================  ===========================================================
+
+A strap wider than one track needs 0.072 um of spacing on M6 and M7 and no
+longer fits between two reserved tracks, and the grid generator makes no
+legal via onto a strap of minimum width. The one-track straps and the mesh
+above them are therefore drawn by the flow's own procedure, with the kit's
+single vias at every crossing.
+
+5. Power grids
+==============
+
+The partition's grid has M1 and M2 rails, M5 straps of 0.12 um in pairs every
+5.4 um, and M6 straps one track wide, VSS on track 5n+1 and VDD on track 5n+4,
+a pair every 85 tracks (5.44 um). The M6 straps are the partition's supply
+pins. The SRAMs' M4 supply pins join the M5 straps that cross them.
+
+The top's grid has M1 and M2 rails and M5 straps for its own cells, cut back
+0.5 um from the partitions, and M6 pairs with the partitions' phases in the
+strips, channels and centre, a pair every 40 tracks. One-track M7 straps, VSS
+on 4n+1 and VDD on 4n+3, a pair every 80 tracks (5.12 um), take vias onto the
+top's M6 straps and the partitions' M6 pins. M8 straps of 0.4 um (a pair
+every 10.08 um) and M9 straps of 0.4 um (a pair every 20.16 um, three by
+three cuts 0.114 um apart) form the mesh, and the M9 straps are the block's
+supply pins.
+
+6. Scan
+=======
+
+After the floorplan every DFFHQNx1 to x3 is replaced by the SDFH cell of the
+same drive and flavour under the same name, with SE on ``scan_en``. The first
+stages of the synchronizers stay plain flops: the ``sync_cell`` wrapper names
+them ``stage1`` inside instances whose names end in ``sync``. Chains are
+stitched by location after a first global placement, and placement then runs
+again with the chain wires. The kit's scan flop has only an inverting output,
+so every stage inverts.
+
+The partition's four chains run along the long axis in columns 8 um wide,
+snaking in y. At the top the scan ports are on the west edge, so every top
+chain runs from east to west and ends at a flop near that edge. Table 6 gives
+the top chains.
+
+.. table:: Table 6. Top scan chains
+
+   ==========  ==============================================================
+   chains      contents
+   ==========  ==============================================================
+   0 to 7      the four chains of partition m in order, then top ``clk``
+               flops west of that partition
+   8 to 14     top ``clk`` flops only
+   15          top ``cfg_clk`` flops, so that no chain crosses between clocks
+   ==========  ==============================================================
+
+The top's ``clk`` flops are dealt in turn, column by column from the east, to
+the chains that reach that far. In functional mode the scan inputs are held
+low and nothing outside reads the scan outputs, so they take no budget
+there. In shift mode every port has 4 ns each way.

@@ -1,0 +1,91 @@
+# ============================================================================
+# pdn.tcl            caliban_dsk power grid
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/pdn.tcl
+
+load_stage scan
+
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Top cells: rails and M5 straps
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE
+add_rails core
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M2 M5}
+
+pdngen
+clear_blocks {M1 M2 M3 M4 M5} 0.5
+
+# ----------------------------------------------------------------------------
+# Areas outside the partitions
+# ----------------------------------------------------------------------------
+
+set design [ord::get_db_block]
+set core   [$design getCoreArea]
+set core_x1 [um [$core xMin]]
+set core_y1 [um [$core yMin]]
+set core_x2 [um [$core xMax]]
+set core_y2 [um [$core yMax]]
+
+set lane_boxes {}
+foreach lane [instances_of deskew_lane] {
+    set box [$lane getBBox]
+    lappend lane_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set lane_boxes [lsort -real -index 0 $lane_boxes]
+set lane_y1 [lindex [lindex $lane_boxes 0] 1]
+set lane_y2 [lindex [lindex $lane_boxes 0] 3]
+set clearance 0.5
+
+set open_boxes [list \
+    [list $core_x1 [expr {$lane_y2 + $clearance}] $core_x2 $core_y2] \
+    [list $core_x1 $core_y1 $core_x2 [expr {$lane_y1 - $clearance}]]]
+set west $core_x1
+foreach box $lane_boxes {
+    lappend open_boxes [list $west $lane_y1 [expr {[lindex $box 0] - $clearance}] $lane_y2]
+    set west [expr {[lindex $box 2] + $clearance}]
+}
+lappend open_boxes [list $west $lane_y1 $core_x2 $lane_y2]
+
+# ----------------------------------------------------------------------------
+# M6 straps outside the partitions
+# ----------------------------------------------------------------------------
+
+# The same phases as in the partitions: the reserved M6 tracks of the row
+# fall on top tracks 5n+1 (partition tracks 5n), so VSS takes 5n+2 and VDD
+# 5n+5, one pair in every 40 tracks (2.56 um).
+set m6_reserved [expr {round($lane_y1 / 0.064) % 5}]
+foreach box $open_boxes {
+    draw_straps M6 {{VSS 1} {VDD 4}} $m6_reserved 40 $box M5 VIA56
+}
+
+# ----------------------------------------------------------------------------
+# M7 straps between reserved tracks
+# ----------------------------------------------------------------------------
+
+# Every fourth M7 track (4n) is reserved, so the M7 straps are one track
+# wide: VSS on 4n+1 and VDD on 4n+3, one pair in every 80 tracks (5.12 um).
+# They take vias onto the top's M6 straps and the partitions' M6 pins.
+set die_box [list $core_x1 $core_y1 $core_x2 $core_y2]
+draw_straps M7 {{VSS 1} {VDD 3}} 0 80 $die_box M6 VIA67
+
+# ----------------------------------------------------------------------------
+# M8 and M9 mesh, the block's supply pins on M9
+# ----------------------------------------------------------------------------
+
+# M8 straps of 0.4 um, a pair every 10.08 um; M9 straps of 0.4 um, a pair
+# every 20.16 um. Cuts between M8 and M9 stand 0.114 um apart.
+draw_straps M8 {{VSS 0} {VDD 63}} 0 126 $die_box M7 VIA78 0.4 {-0.12 0 0.12}
+set mesh_cuts {}
+foreach across {-0.114 0 0.114} {
+    foreach along {-0.114 0 0.114} { lappend mesh_cuts [list $across $along] }
+}
+draw_straps M9 {{VSS 0} {VDD 126}} 0 252 $die_box M8 VIA89 0.4 $mesh_cuts 1
+
+save_stage pdn

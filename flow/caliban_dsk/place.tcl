@@ -1,0 +1,84 @@
+# ============================================================================
+# place.tcl          caliban_dsk placement and scan stitching
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/place.tcl
+
+load_stage pdn
+read_constraints
+set_routing_layers -signal M2-M7 -clock M6-M7
+run_hook place
+
+# ----------------------------------------------------------------------------
+# Transport stages
+# ----------------------------------------------------------------------------
+
+# The stage that meets each partition (the first stage of words and status,
+# the last of commands and settings) stands in the north strip right over
+# it, so that the partition's port budgets hold. The other stage stands two
+# thirds of the way to the centre, which splits the run into hops of about
+# the same length: the one from that stage to the crossbar or the engine
+# is a third, the partition's own budget covers the short first one.
+set lanes [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+    [instances_of deskew_lane]]
+set die_centre [expr {[um [[[ord::get_db_block] getDieArea] xMax]] / 2}]
+set strip_top  [um [[[ord::get_db_block] getCoreArea] yMax]]
+set edge_depth 16.0
+set hop_half   15.0
+set member 0
+foreach lane $lanes {
+    set box [$lane getBBox]
+    set lane_x1 [um [$box xMin]]
+    set lane_x2 [um [$box xMax]]
+    set lane_y2 [um [$box yMax]]
+    set edge {}
+    set middle {}
+    foreach {pipe outward} {u_word_pipe 1 u_status_pipe 1 u_command_pipe 0 u_settings_pipe 0} {
+        lappend edge   "g_lane\[$member\].$pipe.g_stage\[[expr {$outward ? 0 : 1}]\]."
+        lappend middle "g_lane\[$member\].$pipe.g_stage\[[expr {$outward ? 1 : 0}]\]."
+    }
+    place_region "lane_${member}_edge" $edge [list [list $lane_x1 $lane_y2 $lane_x2 [expr {$lane_y2 + $edge_depth}]]]
+    set source [expr {($lane_x1 + $lane_x2) / 2}]
+    set x [expr {$source + 2.0 / 3.0 * ($die_centre - $source)}]
+    place_region "lane_${member}_middle" $middle [list [list [expr {$x - $hop_half}] $lane_y2 [expr {$x + $hop_half}] $strip_top]]
+    incr member
+}
+
+# ----------------------------------------------------------------------------
+# Padding
+# ----------------------------------------------------------------------------
+
+pad_wide_cells 6 1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Chains are stitched by location once the cells have places, then placed
+# again in the same run so that the new scan wires count. The partitions
+# stand in member order from west to east.
+global_placement -density 0.70 -skip_io
+stitch_top_chains $lanes 20.0
+
+place_design 0.70
+
+report_stage_timing place
+report_cell_mix place
+report_design_area
+
+save_stage place
+
+report_congestion place
+
+# The north strip at its widest cuts, on each side of the centre.
+set lane_boxes [lsort -real -index 0 [lmap lane $lanes {
+    set box [$lane getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}]]
+set strip_y1 [lindex [lindex $lane_boxes 0] 3]
+set strip_y2 [um [[[ord::get_db_block] getDieArea] yMax]]
+report_cut "west of the centre" [lindex [lindex $lane_boxes 3] 2] $strip_y1 $strip_y2 {M4 M6}
+report_cut "east of the centre" [lindex [lindex $lane_boxes 4] 0] $strip_y1 $strip_y2 {M4 M6}
