@@ -11,14 +11,74 @@
     "rtl/lane/deskew_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.709, "target_ns": 0.709}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "caliban_dsk_tb",
+    "files": [
+      "rtl/common/sync_cell.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/top/reset_pipe.sv",
+      "rtl/top/transport_pipe.sv",
+      "rtl/top/crossbar.sv",
+      "rtl/top/settings_bank.sv",
+      "rtl/top/commit_request.sv",
+      "rtl/top/status_hold.sv",
+      "rtl/top/status_mirror.sv",
+      "rtl/top/config_decoder.sv",
+      "rtl/top/settings_writer.sv",
+      "rtl/top/pointer_engine.sv",
+      "rtl/top/caliban_dsk.sv",
+      "model/caliban_model.sv",
+      "tb/caliban_tb_pkg.sv",
+      "tb/caliban_dsk_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=irregular",
+      "+test=bringup",
+      "+test=admit_lead",
+      "+test=admit_lag",
+      "+test=renumber",
+      "+test=renumber_skew",
+      "+test=config",
+      "+test=errors",
+      "+test=reset",
+      "+test=reset_commit"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/asap7.mk", "sdc": ["constraints/deskew_lane.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/asap7.mk",
+    "sdc": [
+      "constraints/deskew_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -7,7 +7,7 @@ design  = "designs/deskew_lane.json"
 
 [files]
 synth = "build/deskew_lane/synth.v"
-def   = "build/deskew_lane/final.def"
+def   = "build/deskew_lane/place.def"
 gds   = "build/deskew_lane/final.gds"
 
 [[macro]]
@@ -20,3 +20,30 @@ sdc  = ["constraints/deskew_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/deskew_lane.shift.sdc"]
+
+# Partition budgets, derived from the top's floorplan (flow notes, section 2)
+[[timing.port]]
+name     = "in_*"
+modes    = ["func"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name     = ["ctl_*", "set_*", "rst_n", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name      = ["out_*", "sts_*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 2.0

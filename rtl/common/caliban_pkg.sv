@@ -47,6 +47,12 @@ package caliban_pkg;
   localparam logic [2:0] LANE_NEXT_GROUP_ID     = 3'd5;
   localparam logic [2:0] LANE_NEXT_INSTANCE_ID  = 3'd6;
 
+  // Settings writer jobs
+  localparam logic [1:0] JOB_FULL    = 2'd0;
+  localparam logic [1:0] JOB_ADMIT   = 2'd1;
+  localparam logic [1:0] JOB_NEXT    = 2'd2;
+  localparam logic [1:0] JOB_DISABLE = 2'd3;
+
   // Group states
   localparam logic [1:0] GROUP_IDLE    = 2'd0;
   localparam logic [1:0] GROUP_RUNNING = 2'd1;

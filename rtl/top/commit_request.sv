@@ -64,9 +64,19 @@ module commit_request
   // Result
   // ==========================================================================
 
+  // The result is held until the handshake ends, so that COMMIT_STATUS
+  // shows the new result, its count and the cleared pending bit together.
+  logic       result_due;
+  logic [2:0] held_result;
+  logic       finish;
+
+  assign finish = release_wait & ~ack_sync;
+
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       record           <= 1'b0;
+      result_due       <= 1'b0;
+      held_result      <= RESULT_NONE;
       last_result      <= RESULT_NONE;
       results_received <= '0;
     end else begin
@@ -75,10 +85,17 @@ module commit_request
       end
 
       if (record & answered) begin
-        last_result      <= commit_result;
-        results_received <= results_received + 8'd1;
+        result_due  <= 1'b1;
+        held_result <= commit_result;
       end else if (record & cancelled) begin
-        last_result      <= RESULT_CANCELLED;
+        result_due  <= 1'b1;
+        held_result <= RESULT_CANCELLED;
+      end else if (finish) begin
+        result_due <= 1'b0;
+      end
+
+      if (finish & result_due) begin
+        last_result      <= held_result;
         results_received <= results_received + 8'd1;
       end
     end
