@@ -68,15 +68,15 @@ set_output_delay {*}$core_side -min   0.0 [get_ports slice_*]
 # Scan outputs, west edge
 # ----------------------------------------------------------------------------
 
-# Nothing outside reads the scan outputs in functional mode, so they take no
-# time outside the block; shift mode gives them their tester budget. The last
-# chain holds the cfg_clk flops.
+# Nothing outside reads the scan outputs in functional mode, so they keep
+# only a token 50 ps outside the block; shift mode gives them their tester
+# budget. The last chain holds the cfg_clk flops.
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay {*}$core_side -max 0.0 $core_scan_out
-set_output_delay {*}$core_side -min 0.0 $core_scan_out
-set_output_delay {*}$cfg_side  -max 0.0 [get_ports {scan_out[15]}]
-set_output_delay {*}$cfg_side  -min 0.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$core_side -max 50.0 $core_scan_out
+set_output_delay {*}$core_side -min  0.0 $core_scan_out
+set_output_delay {*}$cfg_side  -max 50.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_side  -min  0.0 [get_ports {scan_out[15]}]
 
 # ----------------------------------------------------------------------------
 # cfg_clk: management ring, west edge
@@ -128,7 +128,7 @@ set_false_path -hold -from [get_clocks clk] -to $sync_stages
 
 set held_settings [get_cells {u_config.u_bank.g_member* u_config.u_bank.group_id* u_config.u_bank.frame_words*
     u_config.u_bank.member_enable* u_config.u_bank.multiframe_frames*}]
-set held_result   [get_pins -hierarchical {u_config.u_commit.last_result*/D}]
+set held_result   [get_pins -hierarchical {u_config.u_commit.held_result*/D}]
 set held_status   [get_cells {u_status_hold.hold*}]
 
 # The settings bank is held from before the commit request rises until the

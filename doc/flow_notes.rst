@@ -243,5 +243,5 @@ the top chains.
 
 The top's ``clk`` flops are dealt in turn, column by column from the east, to
 the chains that reach that far. In functional mode the scan inputs are held
-low and nothing outside reads the scan outputs, so they take no budget
-there. In shift mode every port has 4 ns each way.
+low and nothing outside reads the scan outputs, so these keep a token
+50 ps there. In shift mode every port has 4 ns each way.

@@ -92,7 +92,8 @@ When ``slice_valid`` is high, logical position p (p = 0 to 7) carries the word
 of the member that the applied map assigns to p, in ``slice_data`` bits 256p+255
 to 256p, which are slices 2p (low half) and 2p+1 (high half). Bits of positions
 that the group does not use are zero. ``slice_enable`` has bits 2p and 2p+1 set
-for each position in use. ``slice_frame_start`` and ``slice_marker`` give the
+for each position in use. ``slice_valid`` is the valid of position 0's word
+while position 0 is in use. ``slice_frame_start`` and ``slice_marker`` give the
 position of the word of position 0 in its frame and multiframe, and hold for
 every position, since all members are released on a common multiframe. When
 ``slice_valid`` is low, ``slice_data`` and the flags are zero.
@@ -177,7 +178,10 @@ registers return to the value in the table at reset.
 
 Address 7 is not used, and a write to it has no effect. A write of
 ``LANE_ENABLE`` with 0 stops the lane, clears its marker lock and its read
-side. The frame sizes may be written only while ``LANE_ENABLE`` is 0.
+side. The frame sizes are written only while ``LANE_ENABLE`` is 0, and a
+frame size of 0 is never written, since the top checks the settings first.
+A write of an expected ID in the same cycle as an armed switch acts wins over
+the switch.
 
 3.3 Commands
 ------------
@@ -198,15 +202,24 @@ same cycle.
    ======  ===========  ==========================================================================
 
 A release is also called a prime when it starts an admitted member in a
-running group. A release that comes while the read side runs restarts it.
-A switch that comes while another is armed replaces it.
+running group. A release that comes while the read side runs restarts it, and
+a failed release stops a running read side. A command captured at edge k acts
+from edge k+1, and the first word is in staging by edge k+5, so the first
+strobe after a release may be captured at k+5 or later. A switch that comes
+while another is armed replaces it. A stop, or a write of 0 to
+``LANE_ENABLE``, disarms a switch. In hunt, an armed switch acts on a marker
+word that carries MFN N.
 
 3.4 Read strobe
 ---------------
 
 A strobe at edge s (``ctl_strobe`` captured in the partition's command
 register) moves the next word of staging into the ``out_`` registers at edge
-s+1 and sets ``out_valid`` for that cycle. ``out_frame_start`` and
+s+1 and sets ``out_valid`` for that cycle. ``out_data`` holds its last word
+while ``out_valid`` is low, and the top masks it. Each partition has its own
+``ctl_strobe``. The engine makes one common decision and sends it only to the
+members in its readiness test, so that a primed member receives no strobe
+before it joins. A strobe to a stopped lane is ignored. ``out_frame_start`` and
 ``out_marker`` are regenerated from the word's position counted from the
 released marker. A strobe that finds staging empty is an error of the
 pointer engine; an assertion in the partition fails on it.
@@ -235,10 +248,15 @@ delay. The header is given in Table 6.
    =========  ========  ====================================================
 
 A packet whose node field equals the block's ring address (``NODE_ADDRESS``,
-8'h2C) and whose command is 1 or 2 is answered. The block sets bit 3 of the
+8'h2C) and whose command is 1 or 2, and whose header is followed in the next
+cycle by a valid word without ``cfg_in_start``, is answered. The status field
+of a request is not read. The block sets bit 3 of the
 command, writes the status, and for a read puts the read data into the data
 word. A write answer returns the written data. Every other packet, and every
-word that does not belong to a complete packet, is forwarded unchanged. A
+word that does not belong to a complete packet, is forwarded unchanged.
+An answer with a status other than ok carries 0 in its data word. Where
+several causes apply, the status is the first of unmapped, read only, busy
+and core not ready. A
 word leaves on ``cfg_out_*`` exactly 3 cycles of ``cfg_clk`` after it arrived,
 whether it was forwarded or answered, so that the ring's spacing is kept.
 
@@ -260,8 +278,10 @@ whether it was forwarded or answered, so that the ring's spacing is kept.
 The registers are listed in Table 8. Bank registers are held in the
 ``cfg_clk`` domain, read back from the bank at any time, and applied to the
 core only by a commit. Mirror registers are copies of core state, refreshed
-continuously by the status mirror (at least once every 40 cycles of
-``cfg_clk``), and answer with status 3 while the core is in reset. Unused bits
+continuously by the status mirror (about every 6 cycles of ``cfg_clk``, and
+at least once every 40), and answer with status 3 while the core is in
+reset. The mirror is cleared while the core is not ready, so that no state
+from before a core reset is read after it. Unused bits
 read as 0 and are ignored on write.
 
 .. table:: Table 8. Register map
@@ -309,7 +329,7 @@ and answers with one of the results of Table 9, which ``COMMIT_STATUS`` bits
    1       applied             the settings are in force
    2       invalid             rejected, nothing changed (Section 4.4)
    3       cancelled           the core was reset while the commit was pending
-   4       admit timeout       an admitted member did not lock within four multiframes of the group; nothing changed
+   4       admit timeout       an admitted member did not lock within five markers of the group; nothing changed
    5       refused             frame sizes may change only while no group runs; nothing changed
    ======  ==================  ===================================================================
 
@@ -341,7 +361,7 @@ resource.
    commit in a running group                                   applied at the multiframe N that the engine names (Section 5 of the specification)
    commit in an idle group, or during a drop                   applied at once; the engine then hunts for a common marker
    drop while a commit waits for its multiframe                the group goes idle and the pending settings are applied at once, result applied
-   admitted member that does not lock                          result admit timeout after four markers of the group; the running group is unchanged
+   admitted member that does not lock                          result admit timeout after five markers of the group; the running group is unchanged
    commit with enable 0 in a running group                     the group stops at once and goes idle, result applied
    core reset (``rst_n``) while a commit is pending            result cancelled; the bank is released; the core starts from reset values
    core reset while no commit is pending                       mirror registers and commits answer core not ready until the core reports ready
@@ -377,4 +397,6 @@ The first member word captured after reset is the one sampled 6 cycles after
 high. The core accepts a commit request only after it has seen the request
 low since its own reset.
 
-In ``test_mode`` both synchronizers are bypassed, so the resets act at once.
+In ``test_mode`` both synchronizers are bypassed, and the resets reach the
+registers through the reset pipelines alone, 4 edges after the pin for
+``rst_n`` and 1 edge after it for ``cfg_rst_n``.

@@ -27,18 +27,22 @@ Caliban-DSK interface document.
 2. Sizes
 ========
 
-The planned sizes are given in Table 1. The cell figures are the
-requirement's estimates until the first synthesis replaces them.
+The sizes are given in Table 1. The plan's estimates stand beside the
+figures of the first synthesis at full size (the runs' synthesis record).
+The partition holds a fifth of the planned cells and the top's own logic
+four fifths, so the partition's outline is derived from its measured area
+(flow notes, Section 1) and not from the plan's 180 um. No function was
+added or removed to meet an estimate.
 
-.. table:: Table 1. Planned sizes
+.. table:: Table 1. Sizes
 
-   =========  ===============  =========  ===============  ==========================
-   level      module           instances  cells, estimate  SRAM macros
-   =========  ===============  =========  ===============  ==========================
-   partition  ``deskew_lane``  8          30,000 each      4 ``fakeram_256x128`` each
-   top        ``caliban_dsk``  1          37,000 own       none of its own
-   block                                  277,000          32
-   =========  ===============  =========  ===============  ==========================
+   =========  ===============  =========  ===============  ==================  ==========================
+   level      module           instances  cells, estimate  cells, synthesized  SRAM macros
+   =========  ===============  =========  ===============  ==================  ==========================
+   partition  ``deskew_lane``  8          30,000 each      5,695 each          4 ``fakeram_256x128`` each
+   top        ``caliban_dsk``  1          37,000 own       29,275 own          none of its own
+   block                                  277,000          74,835              32
+   =========  ===============  =========  ===============  ==================  ==========================
 
 ``MEMBERS`` on ``caliban_dsk`` is the number of partitions built, 5 to 8, and
 is set to 8. A group holds 0 or 5 to ``MEMBERS`` active members at run time.
@@ -133,8 +137,16 @@ While locked, a marker at its expected position with a wrong ID pulses
 position in the frame pulses ``sts_frame_error``. The expected MFN advances
 at every expected position, good or bad.
 
+The marker that starts presync counts as the first of the three good
+markers. In presync a marker flag out of position returns to hunt, and that
+word does not start a new hunt. ``sts_id_error`` pulses only in lock, for a
+marker flag at its expected position with a wrong ID. A missing flag or a
+wrong MFN counts as a bad marker without that pulse.
+
 An armed switch for multiframe N acts at the expected position whose expected
-MFN is N: the next IDs become the expected IDs before that marker is checked.
+MFN is N, with or without a marker flag there: the next IDs become the
+expected IDs before that marker is checked. A switch is armed one edge after
+its command is captured, and acts on markers captured from then on.
 
 4.3 Deskew store
 ----------------
@@ -158,7 +170,11 @@ the bank's next word arrives. No word waits for its partner, which bounds D
 for any valid pattern.
 
 The write pointer of an enabled lane runs freely around the store. The
-partition records the word address and MFN of the last good marker.
+partition records the word address and MFN of the last good marker (the word
+that pulsed ``sts_marker``) two edges after its capture. The record is
+dropped when a newer word overwrites that address, 512 words later. The
+partition does not detect overflow of its store, which the engine's drop
+rule prevents. The write and read slots alternate from reset.
 
 4.4 Read staging
 ----------------
@@ -239,10 +255,12 @@ changes the frame sizes is refused. It proceeds in these steps.
 1. Each admitted member is given its enable and its new IDs at once over the
    settings bus, because it is not active yet.
 2. The engine waits until every admitted member reports lock. If one has not
-   locked when four markers of the group have arrived since the commit (the
-   markers of the active member of lowest index), the commit ends with admit
-   timeout, the admitted members are disabled again, and the group is
-   unchanged.
+   locked when five markers of the group have arrived since its settings
+   were written (the markers of the active member of lowest index), the
+   commit ends with admit timeout, the admitted members are disabled again,
+   and the group is unchanged. Lock takes three markers of the admitted
+   member, and its markers may lag the group's by up to one multiframe, so
+   the timeout leaves it one marker to spare.
 3. The next IDs of every member of the new group are written over the
    settings bus.
 4. The engine names multiframe N, the first whose marker has reached no
@@ -252,8 +270,10 @@ changes the frame sizes is refused. It proceeds in these steps.
    partition's check before the switch command does (the status and command
    transports take S + B + 1 cycles, and the partition checks a marker one
    cycle after capture).
-5. The switch command for N goes to every member of the new group in one
-   cycle.
+5. The switch command for N goes in one cycle to every member that is in
+   both the old and the new group. An admitted member already holds its new
+   IDs and gets no switch, since a switch armed before it has locked could
+   act at a marker of the wrong multiframe.
 6. Each admitted member is primed when its marker N has arrived, which may be
    before N is named if it leads the group: the engine sends it a release at
    N, sets its count to its words since marker N, and lets it enter the

@@ -175,7 +175,7 @@ module config_decoder
   // A request is answered only when its data word follows at once, because
   // the answer must take exactly the two slots of the request.
   assign complete     = b_request & a_valid & ~a_start;
-  assign replace_data = complete & (~b_write | (b_status == STATUS_UNMAPPED));
+  assign replace_data = complete & (~b_write | (b_status != STATUS_OK));
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin

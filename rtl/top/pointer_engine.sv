@@ -186,13 +186,22 @@ module pointer_engine #(
   assign read_now   = {8{strobe}} & test_set;
 
   // Hunt for a marker that every active member reports
-  always_comb begin
-    reference_mfn = '0;
-    for (int m = 7; m >= 0; m--) begin
-      if (active[m]) begin
-        reference_mfn = last_mfn[m];
+  // The reference is the MFN of the lowest active member, registered to keep
+  // the priority select out of the release and command paths. A marker that
+  // it misses by one cycle delays a release by one cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reference_mfn <= '0;
+    end else begin
+      for (int m = 7; m >= 0; m--) begin
+        if (active[m]) begin
+          reference_mfn <= last_mfn[m];
+        end
       end
     end
+  end
+
+  always_comb begin
     common_marker = (active != 8'd0);
     for (int m = 0; m < 8; m++) begin
       if (active[m]) begin
@@ -280,6 +289,7 @@ module pointer_engine #(
   logic [7:0]  reference_member;
   logic        name_late;
   logic [7:0]  named_mfn;
+  logic [7:0]  named_mfn_next;
   logic [7:0]  group_mfn;
 
   // Least words per frame for a multiframe of 512 words
@@ -359,7 +369,11 @@ module pointer_engine #(
         name_late = 1'b1;
       end
     end
-    named_mfn = group_mfn + (name_late ? 8'd2 : 8'd1);
+    named_mfn_next = group_mfn + (name_late ? 8'd2 : 8'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    named_mfn <= named_mfn_next;
   end
 
   always_ff @(posedge clk) begin
@@ -628,6 +642,20 @@ module pointer_engine #(
   // ==========================================================================
 
   logic [7:0] lock_before;
+  logic [7:0] lane_on;
+
+  // A lane that the engine disables loses lock by intent, which is no loss.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_on <= '0;
+    end else begin
+      for (int m = 0; m < 8; m++) begin
+        if (set_strobe[m] & (set_address == LANE_ENABLE)) begin
+          lane_on[m] <= set_data[0];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -647,7 +675,7 @@ module pointer_engine #(
         if (sts_id_error[m]) begin
           status.id_error_count[4 * m +: 4] <= status.id_error_count[4 * m +: 4] + 4'd1;
         end
-        if (lock_before[m] & !lock[m]) begin
+        if (lock_before[m] & !lock[m] & lane_on[m]) begin
           status.lock_loss_count[4 * m +: 4] <= status.lock_loss_count[4 * m +: 4] + 4'd1;
         end
         if (sts_frame_error[m]) begin
