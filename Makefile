@@ -113,11 +113,17 @@ check-floorplan-cases: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-flow
+.PHONY: ci ci-flow model
 
-ci: ci-flow
+# The test command: every step runs, and the summary line counts them.
+ci:
+	bash scripts/ci_steps.sh
 
 ci-flow: place views check-floorplan check-floorplan-cases early
+
+# Protocol models, outside continuous integration
+model:
+	bash model/murphi/run.sh
 
 # ----------------------------------------------------------------------------
 # Cleaning
@@ -125,3 +131,16 @@ ci-flow: place views check-floorplan check-floorplan-cases early
 
 clean-layout:
 	rm -f $(BUILD)/$(LANE)/*.odb $(BUILD)/$(TOP)/*.odb
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the README and run records
+# ----------------------------------------------------------------------------
+
+KIT_LEFS_PICTURE := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+pictures: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
+	mkdir -p runs/pictures
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS_PICTURE)" PICTURE_DEF=$(BUILD)/$(LANE)/place.def \
+	    PICTURE_PNG=runs/pictures/$(LANE)_place.png PICTURE_WIDTH=500 openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture_$(LANE).log 2>&1
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS_PICTURE) $(LANE_VIEWS)/$(LANE).lef" PICTURE_DEF=$(BUILD)/$(TOP)/place.def \
+	    PICTURE_PNG=runs/pictures/$(TOP)_place.png PICTURE_WIDTH=1000 openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture_$(TOP).log 2>&1

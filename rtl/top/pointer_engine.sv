@@ -250,7 +250,8 @@ module pointer_engine #(
     end
   end
 
-  // Readiness after a release or prime
+  // Readiness after a release or prime. A member leaves the test when it
+  // is retired, so that a later admission waits for its own prime.
   always_ff @(posedge clk) begin
     if (reset) begin
       ready       <= '0;
@@ -264,7 +265,7 @@ module pointer_engine #(
           prime_timer[m] <= prime_timer[m] - 3'd1;
           ready[m]       <= prime_timer[m] == 3'd1;
         end
-        if ((group_state != GROUP_RUNNING) | drop) begin
+        if ((group_state != GROUP_RUNNING) | drop | (switch_now & !new_set[m])) begin
           ready[m] <= 1'b0;
         end
       end
