@@ -144,3 +144,10 @@ pictures: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
 	    PICTURE_PNG=runs/pictures/$(LANE)_place.png PICTURE_WIDTH=500 openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture_$(LANE).log 2>&1
 	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS_PICTURE) $(LANE_VIEWS)/$(LANE).lef" PICTURE_DEF=$(BUILD)/$(TOP)/place.def \
 	    PICTURE_PNG=runs/pictures/$(TOP)_place.png PICTURE_WIDTH=1000 openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture_$(TOP).log 2>&1
+
+# The supply check of the flow, on a bad input
+check-supplies-case: $(BUILD)/$(LANE)/place.odb
+	env FLOW_BLOCK=$(LANE) FLOW_HOOKS=$(ROUTER_HOOKS) THREADS=$(THREADS) \
+	    $(ROUTER) -log $(BUILD)/$(LANE)/check_supplies_case.log tests/cases/check_supplies_floating.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/$(LANE)/check_supplies_case.log; exit 1; }
+	grep 'failed as it must' $(BUILD)/$(LANE)/check_supplies_case.log

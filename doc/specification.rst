@@ -40,8 +40,8 @@ added or removed to meet an estimate.
    level      module           instances  cells, estimate  cells, synthesized  SRAM macros
    =========  ===============  =========  ===============  ==================  ==========================
    partition  ``deskew_lane``  8          30,000 each      5,695 each          4 ``fakeram_256x128`` each
-   top        ``caliban_dsk``  1          37,000 own       29,275 own          none of its own
-   block                                  277,000          74,835              32
+   top        ``caliban_dsk``  1          37,000 own       29,371 own          none of its own
+   block                                  277,000          74,931              32
    =========  ===============  =========  ===============  ==================  ==========================
 
 ``MEMBERS`` on ``caliban_dsk`` is the number of partitions built, 5 to 8, and

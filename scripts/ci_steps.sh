@@ -28,14 +28,13 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: bench on both levels
+# Function: bench and mutants on both levels
 # ----------------------------------------------------------------------------
 
 step lock signoff lock
-# Mutants join once every bench run passes (signoff/pending says why not yet).
-step function-caliban_dsk signoff run signoff/caliban_dsk.toml --only lock,design,bench -j 8 \
+step function-caliban_dsk signoff run signoff/caliban_dsk.toml --only lock,design,bench,mutants -j 8 \
      --out build/ci/signoff-caliban_dsk-function
-step function-deskew_lane signoff run signoff/deskew_lane.toml --only lock,design,bench -j 8 \
+step function-deskew_lane signoff run signoff/deskew_lane.toml --only lock,design,bench,mutants -j 8 \
      --out build/ci/signoff-deskew_lane-function
 
 # ----------------------------------------------------------------------------
@@ -45,6 +44,7 @@ step function-deskew_lane signoff run signoff/deskew_lane.toml --only lock,desig
 step flow make place
 step floorplan-check make check-floorplan
 step floorplan-check-cases make check-floorplan-cases
+step supplies-check-case make check-supplies-case
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing

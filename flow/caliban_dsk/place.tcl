@@ -69,6 +69,7 @@ report_stage_timing place
 report_cell_mix place
 report_design_area
 
+check_supplies
 save_stage place
 
 report_congestion place

@@ -66,3 +66,25 @@ proc report_cut {label x y1 y2 layers} {
     puts [format "cut %s: %d nets cross x = %.1f um between y = %.1f and %.1f um, against %d tracks of %s (%.0f%%)" \
         $label $nets $x $y1 $y2 $tracks [join $layers {, }] [expr {100.0 * $nets / max($tracks, 1)}]]
 }
+
+# Supplies: every supply pin is on its net, and each net forms one grid.
+# A floating pin or a broken grid stops the flow.
+proc check_supplies {} {
+    global_connect
+    set floating 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                incr floating
+            }
+        }
+    }
+    if {$floating > 0} {
+        error "supplies: $floating supply pins on no net"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    puts "supplies: every supply pin connected, VDD and VSS grids checked"
+}
