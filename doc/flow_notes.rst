@@ -3,9 +3,9 @@
    flow_notes.rst      Floorplan, budgets and layout rules of the flow
    ==========================================================================
 
-=====================
+======================
 Caliban-DSK flow notes
-=====================
+======================
 
 The partition ``deskew_lane`` is laid out first, on its own synthesized
 netlist, and the top ``caliban_dsk`` is then laid out around eight copies of
@@ -35,15 +35,15 @@ the M5 pitch. Table 1 gives the figures of the first synthesis of the RTL.
 
 .. table:: Table 1. Partition outline from synthesis
 
-   ============================  ==============
-   quantity                      value
-   ============================  ==============
-   cells, synthesized            5,695
-   cell area with scan flops     1,183.3 um2
-   macro area, 4 x 16.72 x 84    5,617.9 um2
-   core                          127.872 x 89.640 um
-   die                           130.032 x 91.008 um
-   ============================  ==============
+   ==========================  ===================
+   quantity                    value
+   ==========================  ===================
+   cells, synthesized          5,695
+   cell area with scan flops   1,183.3 um2
+   macro area, 4 x 16.72 x 84  5,617.9 um2
+   core                        127.872 x 89.640 um
+   die                         130.032 x 91.008 um
+   ==========================  ===================
 
 The partition came out at a fifth of the planned cell count, so its outline
 is 130 um wide instead of the planned 180 um. The macros fill 49% of the
@@ -64,16 +64,16 @@ places.
 
 .. table:: Table 2. Partition pins
 
-   =====================================  =====  ============================================
-   pins                                   edge   place
-   =====================================  =====  ============================================
-   ``in_data[127:0]``, flags              south  under the low datapath
-   ``in_data[255:128]``                   south  under the high datapath
-   ``out_data[127:0]``, flags             north  over the low datapath
-   ``out_data[255:128]``                  north  over the high datapath
+   ========================================  =====  ===================================
+   pins                                      edge   place
+   ========================================  =====  ===================================
+   ``in_data[127:0]``, flags                 south  under the low datapath
+   ``in_data[255:128]``                      south  under the high datapath
+   ``out_data[127:0]``, flags                north  over the low datapath
+   ``out_data[255:128]``                     north  over the high datapath
    ``sts_*``, ``clk``, ``rst_n``, ``ctl_*``  north  12 um at the middle, over A1 and B0
-   ``set_*``, scan                        north  east of the middle group, over B0
-   =====================================  =====  ============================================
+   ``set_*``, scan                           north  east of the middle group, over B0
+   ========================================  =====  ===================================
 
 2. Partition port budgets
 =========================
@@ -93,15 +93,15 @@ north path. Table 3 gives the derivation.
 
 .. table:: Table 3. Partition port budgets
 
-   ========================  ===========================================================  ========  ======
-   ports                     outside the partition                                         sum       budget
-   ========================  ===========================================================  ========  ======
-   ``in_*``                  top input budget 285, port buffer and strip wire 25, margin 20  330       330
-   ``ctl_*``, ``set_*``,     transport flop clock-to-output 70, wire and buffer 45,          175       200
-   ``rst_n``, ``scan_in``    skew 60
-   ``out_*``, ``sts_*``,     wire and buffer 45, transport flop setup 30, skew 60            135       200
+   ======================  ==============================================================  ===  ======
+   ports                   outside the partition                                           sum  budget
+   ======================  ==============================================================  ===  ======
+   ``in_*``                top input budget 285, port buffer and strip wire 25, margin 20  330  330
+   ``ctl_*``, ``set_*``,   transport flop clock-to-output 70, wire and buffer 45,          175  200
+   ``rst_n``, ``scan_in``  skew 60
+   ``out_*``, ``sts_*``,   wire and buffer 45, transport flop setup 30, skew 60            135  200
    ``scan_out``
-   ========================  ===========================================================  ========  ======
+   ======================  ==============================================================  ===  ======
 
 All minimum delays are 0. In shift mode every port has 4 ns, 40% of the
 10 ns period, each way.
@@ -120,19 +120,19 @@ partitions' M4, M5 and M6 tracks coincide with the top's.
 
 .. table:: Table 4. Top outline
 
-   ==============================  ==================================
-   quantity                        value
-   ==============================  ==================================
-   south strip                     5.184 um (port buffers)
-   partition row                   91.008 um
-   north strip                     56.064 um
-   height                          152.256 um
-   channels                        10.8 um
-   west and east margins           4.32 um
-   centre                          110.16 um
-   width                           1,223.856 um
-   long side over short side       8.04
-   ==============================  ==================================
+   =========================  =======================
+   quantity                   value
+   =========================  =======================
+   south strip                5.184 um (port buffers)
+   partition row              91.008 um
+   north strip                56.064 um
+   height                     152.256 um
+   channels                   10.8 um
+   west and east margins      4.32 um
+   centre                     110.16 um
+   width                      1,223.856 um
+   long side over short side  8.04
+   =========================  =======================
 
 The north strip carries, at its widest cut next to the centre, four 259-bit
 words, four sets of ``sts_`` and ``ctl_`` signals, the settings bus, status
@@ -176,20 +176,20 @@ out.
 
 .. table:: Table 5. Rules and their implementation
 
-   ==============================  ===========================================================
-   rule                            implementation
-   ==============================  ===========================================================
-   reserved M6 tracks, partition   a wire-wide M6 obstruction on every fifth track (tracks
-                                   5n of the die's grid), across the full width
-   reserved M6 tracks, top         the same tracks (top tracks 5n+1) from the west edge to the
-                                   east edge across the partition row
-   reserved M7 tracks, top         a wire-wide M7 obstruction on every fourth track (4n)
-                                   over the whole die
-   padding                         one site on each side of every library cell with six or
-                                   more signal pins, the list taken from the loaded libraries
-   signal layers                   M2 to M6 in the partition, M2 to M7 at the top
-   clock trunks                    M5 and M6 in the partition, M6 and M7 at the top
-   ==============================  ===========================================================
+   =============================  ===========================================================
+   rule                           implementation
+   =============================  ===========================================================
+   reserved M6 tracks, partition  a wire-wide M6 obstruction on every fifth track (tracks
+                                  5n of the die's grid), across the full width
+   reserved M6 tracks, top        the same tracks (top tracks 5n+1) from the west edge to the
+                                  east edge across the partition row
+   reserved M7 tracks, top        a wire-wide M7 obstruction on every fourth track (4n)
+                                  over the whole die
+   padding                        one site on each side of every library cell with six or
+                                  more signal pins, the list taken from the loaded libraries
+   signal layers                  M2 to M6 in the partition, M2 to M7 at the top
+   clock trunks                   M5 and M6 in the partition, M6 and M7 at the top
+   =============================  ===========================================================
 
 A strap wider than one track needs 0.072 um of spacing on M6 and M7 and no
 longer fits between two reserved tracks, and the grid generator makes no
@@ -232,14 +232,14 @@ the top chains.
 
 .. table:: Table 6. Top scan chains
 
-   ==========  ==============================================================
-   chains      contents
-   ==========  ==============================================================
-   0 to 7      the four chains of partition m in order, then top ``clk``
-               flops west of that partition
-   8 to 14     top ``clk`` flops only
-   15          top ``cfg_clk`` flops, so that no chain crosses between clocks
-   ==========  ==============================================================
+   =======  ==============================================================
+   chains   contents
+   =======  ==============================================================
+   0 to 7   the four chains of partition m in order, then top ``clk``
+            flops west of that partition
+   8 to 14  top ``clk`` flops only
+   15       top ``cfg_clk`` flops, so that no chain crosses between clocks
+   =======  ==============================================================
 
 The top's ``clk`` flops are dealt in turn, column by column from the east, to
 the chains that reach that far. In functional mode the scan inputs are held

@@ -3,9 +3,9 @@
    interface.rst          Ports, packets and registers of Caliban-DSK
    ==========================================================================
 
-=========================
+=====================
 Caliban-DSK interface
-=========================
+=====================
 
 1. Overview
 ===========
@@ -27,33 +27,33 @@ that launches or captures it.
 
 .. table:: Table 1. Ports of caliban_dsk
 
-   ========================  ====  =====  =========  =============  ==============================================
-   port                      dir   width  clock      edge           use
-   ========================  ====  =====  =========  =============  ==============================================
-   ``clk``                   in    1                 south, centre  core clock, 1.41 GHz
-   ``rst_n``                 in    1      ``clk``    south, centre  core reset, active low
-   ``member_data``           in    2048   ``clk``    south          member m in bits 256m+255 to 256m
-   ``member_valid``          in    8      ``clk``    south          word strobe of member m in bit m
-   ``member_frame_start``    in    8      ``clk``    south          first word of a frame
-   ``member_marker``         in    8      ``clk``    south          first word of a multiframe (marker word)
-   ``slice_data``            out   2048   ``clk``    north          slice s in bits 128s+127 to 128s
-   ``slice_valid``           out   1      ``clk``    north          qualifies ``slice_data`` and the flags
-   ``slice_frame_start``     out   1      ``clk``    north          common frame start
-   ``slice_marker``          out   1      ``clk``    north          common multiframe start
-   ``slice_enable``          out   16     ``clk``    north          slices carried by the current group
-   ``cfg_clk``               in    1                 west           configuration clock, 400 MHz
-   ``cfg_rst_n``             in    1      ``cfg_clk``  west         configuration reset, active low
-   ``cfg_in_data``           in    32     ``cfg_clk``  west         ring word, upstream
-   ``cfg_in_valid``          in    1      ``cfg_clk``  west         qualifies ``cfg_in_data``
-   ``cfg_in_start``          in    1      ``cfg_clk``  west         first word of a packet
-   ``cfg_out_data``          out   32     ``cfg_clk``  west         ring word, downstream
-   ``cfg_out_valid``         out   1      ``cfg_clk``  west         qualifies ``cfg_out_data``
-   ``cfg_out_start``         out   1      ``cfg_clk``  west         first word of a packet
-   ``scan_en``               in    1                 west           scan shift enable
-   ``test_mode``             in    1                 west           test mode, bypasses the synchronizers
-   ``scan_in``               in    16                west           scan chain inputs
-   ``scan_out``              out   16                west           scan chain outputs
-   ========================  ====  =====  =========  =============  ==============================================
+   ======================  ===  =====  ===========  =============  ========================================
+   port                    dir  width  clock        edge           use
+   ======================  ===  =====  ===========  =============  ========================================
+   ``clk``                 in   1                   south, centre  core clock, 1.41 GHz
+   ``rst_n``               in   1      ``clk``      south, centre  core reset, active low
+   ``member_data``         in   2048   ``clk``      south          member m in bits 256m+255 to 256m
+   ``member_valid``        in   8      ``clk``      south          word strobe of member m in bit m
+   ``member_frame_start``  in   8      ``clk``      south          first word of a frame
+   ``member_marker``       in   8      ``clk``      south          first word of a multiframe (marker word)
+   ``slice_data``          out  2048   ``clk``      north          slice s in bits 128s+127 to 128s
+   ``slice_valid``         out  1      ``clk``      north          qualifies ``slice_data`` and the flags
+   ``slice_frame_start``   out  1      ``clk``      north          common frame start
+   ``slice_marker``        out  1      ``clk``      north          common multiframe start
+   ``slice_enable``        out  16     ``clk``      north          slices carried by the current group
+   ``cfg_clk``             in   1                   west           configuration clock, 400 MHz
+   ``cfg_rst_n``           in   1      ``cfg_clk``  west           configuration reset, active low
+   ``cfg_in_data``         in   32     ``cfg_clk``  west           ring word, upstream
+   ``cfg_in_valid``        in   1      ``cfg_clk``  west           qualifies ``cfg_in_data``
+   ``cfg_in_start``        in   1      ``cfg_clk``  west           first word of a packet
+   ``cfg_out_data``        out  32     ``cfg_clk``  west           ring word, downstream
+   ``cfg_out_valid``       out  1      ``cfg_clk``  west           qualifies ``cfg_out_data``
+   ``cfg_out_start``       out  1      ``cfg_clk``  west           first word of a packet
+   ``scan_en``             in   1                   west           scan shift enable
+   ``test_mode``           in   1                   west           test mode, bypasses the synchronizers
+   ``scan_in``             in   16                  west           scan chain inputs
+   ``scan_out``            out  16                  west           scan chain outputs
+   ======================  ===  =====  ===========  =============  ========================================
 
 Member m's pins lie on the south edge under partition m, in member order from
 west to east. The slice pins lie on the north edge over the central logic, in
@@ -72,13 +72,13 @@ remaining bits of the marker word are payload and are carried through.
 
 .. table:: Table 2. Fields of the marker word
 
-   =========  ============  ==========================================================
-   bits       field         meaning
-   =========  ============  ==========================================================
-   15:0       group ID      identifies the group; compared with ``GROUP_ID``
-   23:16      instance ID   identifies the member in the group; compared with the member's expected instance ID
-   31:24      MFN           multiframe number, one more than in the previous multiframe, modulo 256
-   =========  ============  ==========================================================
+   =====  ===========  ===================================================================================
+   bits   field        meaning
+   =====  ===========  ===================================================================================
+   15:0   group ID     identifies the group; compared with ``GROUP_ID``
+   23:16  instance ID  identifies the member in the group; compared with the member's expected instance ID
+   31:24  MFN          multiframe number, one more than in the previous multiframe, modulo 256
+   =====  ===========  ===================================================================================
 
 A multiframe holds ``MULTIFRAME_FRAMES`` frames of ``FRAME_WORDS`` words. It
 must hold at least 512 words, and it must be longer than the largest skew
@@ -112,37 +112,37 @@ is driven by a flop, so that no path between the levels holds logic.
 
 .. table:: Table 3. Ports of deskew_lane
 
-   ======================  ====  =====  ==============  =============================================
-   port                    dir   width  edge            use
-   ======================  ====  =====  ==============  =============================================
-   ``clk``                 in    1      north, centre   core clock
-   ``rst_n``               in    1      north, centre   synchronous reset from the top, active low
-   ``in_data``             in    256    south           member word
-   ``in_valid``            in    1      south           word strobe
-   ``in_frame_start``      in    1      south           first word of a frame
-   ``in_marker``           in    1      south           marker word
-   ``out_data``            out   256    north           word toward the crossbar
-   ``out_valid``           out   1      north           one word, loaded by a read strobe
-   ``out_frame_start``     out   1      north           the word opens a frame
-   ``out_marker``          out   1      north           the word opens a multiframe
-   ``sts_word``            out   1      north, centre   a word was captured (pulse)
-   ``sts_marker``          out   1      north, centre   the word was a good marker (pulse)
-   ``sts_mfn``             out   8      north, centre   MFN of that marker, valid with ``sts_marker``
-   ``sts_lock``            out   1      north, centre   marker lock (level)
-   ``sts_id_error``        out   1      north, centre   a marker at its position had a wrong ID (pulse)
-   ``sts_frame_error``     out   1      north, centre   ``in_frame_start`` was not where expected (pulse)
-   ``sts_release_error``   out   1      north, centre   a release named a marker that is not in the store (pulse)
-   ``ctl_strobe``          in    1      north, centre   common read strobe
-   ``ctl_command``         in    2      north, centre   command, see Table 5
-   ``ctl_mfn``             in    8      north, centre   MFN that the command names
-   ``set_strobe``          in    1      north           settings write strobe
-   ``set_address``         in    3      north           settings register, see Table 4
-   ``set_data``            in    16     north           settings write data
-   ``scan_en``             in    1      north           scan shift enable, test enable of the clock gates
-   ``test_mode``           in    1      north           test mode, holds the SRAMs deselected
-   ``scan_in``             in    4      north           scan chain inputs
-   ``scan_out``            out   4      north           scan chain outputs
-   ======================  ====  =====  ==============  =============================================
+   =====================  ===  =====  =============  =========================================================
+   port                   dir  width  edge           use
+   =====================  ===  =====  =============  =========================================================
+   ``clk``                in   1      north, centre  core clock
+   ``rst_n``              in   1      north, centre  synchronous reset from the top, active low
+   ``in_data``            in   256    south          member word
+   ``in_valid``           in   1      south          word strobe
+   ``in_frame_start``     in   1      south          first word of a frame
+   ``in_marker``          in   1      south          marker word
+   ``out_data``           out  256    north          word toward the crossbar
+   ``out_valid``          out  1      north          one word, loaded by a read strobe
+   ``out_frame_start``    out  1      north          the word opens a frame
+   ``out_marker``         out  1      north          the word opens a multiframe
+   ``sts_word``           out  1      north, centre  a word was captured (pulse)
+   ``sts_marker``         out  1      north, centre  the word was a good marker (pulse)
+   ``sts_mfn``            out  8      north, centre  MFN of that marker, valid with ``sts_marker``
+   ``sts_lock``           out  1      north, centre  marker lock (level)
+   ``sts_id_error``       out  1      north, centre  a marker at its position had a wrong ID (pulse)
+   ``sts_frame_error``    out  1      north, centre  ``in_frame_start`` was not where expected (pulse)
+   ``sts_release_error``  out  1      north, centre  a release named a marker that is not in the store (pulse)
+   ``ctl_strobe``         in   1      north, centre  common read strobe
+   ``ctl_command``        in   2      north, centre  command, see Table 5
+   ``ctl_mfn``            in   8      north, centre  MFN that the command names
+   ``set_strobe``         in   1      north          settings write strobe
+   ``set_address``        in   3      north          settings register, see Table 4
+   ``set_data``           in   16     north          settings write data
+   ``scan_en``            in   1      north          scan shift enable, test enable of the clock gates
+   ``test_mode``          in   1      north          test mode, holds the SRAMs deselected
+   ``scan_in``            in   4      north          scan chain inputs
+   ``scan_out``           out  4      north          scan chain outputs
+   =====================  ===  =====  =============  =========================================================
 
 3.1 Status outputs
 ------------------
@@ -164,17 +164,17 @@ registers return to the value in the table at reset.
 
 .. table:: Table 4. Settings registers of deskew_lane
 
-   =======  ========================  =====  ======  =====================================================
-   address  register                  bits   reset   use
-   =======  ========================  =====  ======  =====================================================
-   0        ``LANE_ENABLE``           0      0       marker lock and the store run; when 0 the lane is in hunt and silent
-   1        ``LANE_GROUP_ID``         15:0   0       expected group ID
-   2        ``LANE_INSTANCE_ID``      7:0    0       expected instance ID
-   3        ``LANE_FRAME_WORDS``      11:0   2570    words per frame
-   4        ``LANE_MULTIFRAME_FRAMES``  4:0  8       frames per multiframe, 1 to 16
-   5        ``LANE_NEXT_GROUP_ID``    15:0   0       group ID from the switch marker on
-   6        ``LANE_NEXT_INSTANCE_ID`` 7:0    0       instance ID from the switch marker on
-   =======  ========================  =====  ======  =====================================================
+   =======  =============================  ====  =====  ====================================================================
+   address  register                       bits  reset  use
+   =======  =============================  ====  =====  ====================================================================
+   0        ``LANE_ENABLE``                0     0      marker lock and the store run; when 0 the lane is in hunt and silent
+   1        ``LANE_GROUP_ID``              15:0  0      expected group ID
+   2        ``LANE_INSTANCE_ID``           7:0   0      expected instance ID
+   3        ``LANE_FRAME_WORDS``           11:0  2570   words per frame
+   4        ``LANE_MULTIFRAME_FRAMES``     4:0   8      frames per multiframe, 1 to 16
+   5        ``LANE_NEXT_GROUP_ID``         15:0  0      group ID from the switch marker on
+   6        ``LANE_NEXT_INSTANCE_ID`` 7:0        0      instance ID from the switch marker on
+   =======  =============================  ====  =====  ====================================================================
 
 Address 7 is not used, and a write to it has no effect. A write of
 ``LANE_ENABLE`` with 0 stops the lane, clears its marker lock and its read
@@ -192,14 +192,14 @@ same cycle.
 
 .. table:: Table 5. Commands of deskew_lane
 
-   ======  ===========  ==========================================================================
-   code    command      action
-   ======  ===========  ==========================================================================
-   0       none
-   1       release      if the last good marker in the store has MFN ``ctl_mfn``, start the read side at that marker word and prefetch; otherwise pulse ``sts_release_error`` and stay stopped
-   2       stop         stop the read side and empty staging
-   3       switch       at the expected position of multiframe ``ctl_mfn``, load the next IDs into the expected IDs before that marker is checked
-   ======  ===========  ==========================================================================
+   ====  =======  ======================================================================================================================================================================
+   code  command  action
+   ====  =======  ======================================================================================================================================================================
+   0     none
+   1     release  if the last good marker in the store has MFN ``ctl_mfn``, start the read side at that marker word and prefetch; otherwise pulse ``sts_release_error`` and stay stopped
+   2     stop     stop the read side and empty staging
+   3     switch   at the expected position of multiframe ``ctl_mfn``, load the next IDs into the expected IDs before that marker is checked
+   ====  =======  ======================================================================================================================================================================
 
 A release is also called a prime when it starts an admitted member in a
 running group. A release that comes while the read side runs restarts it, and
@@ -238,14 +238,14 @@ delay. The header is given in Table 6.
 
 .. table:: Table 6. Packet header
 
-   =========  ========  ====================================================
-   bits       field     meaning
-   =========  ========  ====================================================
-   31:24      node      ring address of the addressed block
-   23:20      command   1 read request, 2 write request, 9 read answer, 10 write answer
-   19:16      status    0 in a request; the outcome in an answer (Table 7)
-   15:0       address   register address (Table 8)
-   =========  ========  ====================================================
+   =====  =======  ===============================================================
+   bits   field    meaning
+   =====  =======  ===============================================================
+   31:24  node     ring address of the addressed block
+   23:20  command  1 read request, 2 write request, 9 read answer, 10 write answer
+   19:16  status   0 in a request; the outcome in an answer (Table 7)
+   15:0   address  register address (Table 8)
+   =====  =======  ===============================================================
 
 A packet whose node field equals the block's ring address (``NODE_ADDRESS``,
 8'h2C) and whose command is 1 or 2, and whose header is followed in the next
@@ -262,15 +262,15 @@ whether it was forwarded or answered, so that the ring's spacing is kept.
 
 .. table:: Table 7. Answer status
 
-   ======  ===================  =============================================================
-   code    name                 cause
-   ======  ===================  =============================================================
-   0       ok                   done
-   1       unmapped             no register at this address; nothing written, data 0
-   2       busy                 a bank write or commit while a commit is pending; nothing written
-   3       core not ready       an access to core state, or a commit, while the core is in reset
-   4       read only            a write to a read-only register; nothing written
-   ======  ===================  =============================================================
+   ====  ==============  =================================================================
+   code  name            cause
+   ====  ==============  =================================================================
+   0     ok              done
+   1     unmapped        no register at this address; nothing written, data 0
+   2     busy            a bank write or commit while a commit is pending; nothing written
+   3     core not ready  an access to core state, or a commit, while the core is in reset
+   4     read only       a write to a read-only register; nothing written
+   ====  ==============  =================================================================
 
 4.2 Register map
 ----------------
@@ -286,26 +286,26 @@ read as 0 and are ignored on write.
 
 .. table:: Table 8. Register map
 
-   =============  ======================  =====  ======  ==================  ===========================================
-   address        register                kind   bits    reset               use
-   =============  ======================  =====  ======  ==================  ===========================================
-   16'h0000       ``BLOCK_ID``            RO     31:0    32'h4453_4B01       identifies the block and its revision
-   16'h0001       ``BLOCK_STATUS``        RO     1:0     0                   bit 0 core ready, bit 1 commit pending
-   16'h0010       ``GROUP_ID``            bank   15:0    0                   expected group ID
-   16'h0011       ``MEMBER_ENABLE``       bank   7:0     0                   members of the group
-   16'h0012       ``FRAME_WORDS``         bank   11:0    2570                words per frame, 16 to 4095
-   16'h0013       ``MULTIFRAME_FRAMES``   bank   4:0     8                   frames per multiframe, 1 to 16
-   16'h0020+m     ``MEMBER_CONFIG_m``     bank   10:0    position m, ID m    bits 7:0 expected instance ID, bits 10:8 logical position
-   16'h0030       ``COMMIT``              WO             none                a write of any value requests a commit; reads as 0
-   16'h0031       ``COMMIT_STATUS``       RO     15:0    0                   bit 0 pending, bits 3:1 last result (Table 9), bits 15:8 results received, modulo 256
-   16'h0040       ``GROUP_STATE``         mirror 23:0    0                   bits 1:0 state (0 idle, 1 running, 2 drop), bits 15:8 active members, bits 23:16 lock of each member
-   16'h0041       ``DROP_COUNT``          mirror 15:0    0                   drops since reset, modulo 65536
-   16'h0042       ``ID_ERROR_COUNT``      mirror 31:0    0                   4 bits per member (member m in bits 4m+3:4m), modulo 16
-   16'h0043       ``LOCK_LOSS_COUNT``     mirror 31:0    0                   lock losses, 4 bits per member, modulo 16
-   16'h0044       ``FRAME_ERROR_COUNT``   mirror 31:0    0                   frame errors, 4 bits per member, modulo 16
-   16'h0045       ``SLICE_ENABLE``        mirror 15:0    0                   ``slice_enable`` as applied
-   16'h0046       ``POSITION_MAP``        mirror 23:0    0                   3 bits per position: bits 3p+2:3p give the member at position p
-   =============  ======================  =====  ======  ==================  ===========================================
+   ==========  =====================  ===========  ====  ================  ====================================================================================================
+   address     register               kind         bits  reset             use
+   ==========  =====================  ===========  ====  ================  ====================================================================================================
+   16'h0000    ``BLOCK_ID``           RO           31:0  32'h4453_4B01     identifies the block and its revision
+   16'h0001    ``BLOCK_STATUS``       RO           1:0   0                 bit 0 core ready, bit 1 commit pending
+   16'h0010    ``GROUP_ID``           bank         15:0  0                 expected group ID
+   16'h0011    ``MEMBER_ENABLE``      bank         7:0   0                 members of the group
+   16'h0012    ``FRAME_WORDS``        bank         11:0  2570              words per frame, 16 to 4095
+   16'h0013    ``MULTIFRAME_FRAMES``  bank         4:0   8                 frames per multiframe, 1 to 16
+   16'h0020+m  ``MEMBER_CONFIG_m``    bank         10:0  position m, ID m  bits 7:0 expected instance ID, bits 10:8 logical position
+   16'h0030    ``COMMIT``             WO                 none              a write of any value requests a commit; reads as 0
+   16'h0031    ``COMMIT_STATUS``      RO           15:0  0                 bit 0 pending, bits 3:1 last result (Table 9), bits 15:8 results received, modulo 256
+   16'h0040    ``GROUP_STATE``        mirror 23:0        0                 bits 1:0 state (0 idle, 1 running, 2 drop), bits 15:8 active members, bits 23:16 lock of each member
+   16'h0041    ``DROP_COUNT``         mirror 15:0        0                 drops since reset, modulo 65536
+   16'h0042    ``ID_ERROR_COUNT``     mirror 31:0        0                 4 bits per member (member m in bits 4m+3:4m), modulo 16
+   16'h0043    ``LOCK_LOSS_COUNT``    mirror 31:0        0                 lock losses, 4 bits per member, modulo 16
+   16'h0044    ``FRAME_ERROR_COUNT``  mirror 31:0        0                 frame errors, 4 bits per member, modulo 16
+   16'h0045    ``SLICE_ENABLE``       mirror 15:0        0                 ``slice_enable`` as applied
+   16'h0046    ``POSITION_MAP``       mirror 23:0        0                 3 bits per position: bits 3p+2:3p give the member at position p
+   ==========  =====================  ===========  ====  ================  ====================================================================================================
 
 The counters in the mirror registers wrap and are never cleared except by a
 core reset, so software takes differences between two reads.
@@ -322,16 +322,16 @@ and answers with one of the results of Table 9, which ``COMMIT_STATUS`` bits
 
 .. table:: Table 9. Commit results
 
-   ======  ==================  ===================================================================
-   code    result              meaning
-   ======  ==================  ===================================================================
-   0       none                no commit has ended since reset of the configuration domain
-   1       applied             the settings are in force
-   2       invalid             rejected, nothing changed (Section 4.4)
-   3       cancelled           the core was reset while the commit was pending
-   4       admit timeout       an admitted member did not lock within five markers of the group; nothing changed
-   5       refused             frame sizes may change only while no group runs; nothing changed
-   ======  ==================  ===================================================================
+   ====  =============  =================================================================================
+   code  result         meaning
+   ====  =============  =================================================================================
+   0     none           no commit has ended since reset of the configuration domain
+   1     applied        the settings are in force
+   2     invalid        rejected, nothing changed (Section 4.4)
+   3     cancelled      the core was reset while the commit was pending
+   4     admit timeout  an admitted member did not lock within five markers of the group; nothing changed
+   5     refused        frame sizes may change only while no group runs; nothing changed
+   ====  =============  =================================================================================
 
 4.4 Valid settings
 ------------------
@@ -351,24 +351,24 @@ resource.
 
 .. table:: Table 10. Requests that meet
 
-   ==========================================================  ================================================================
-   case                                                        outcome
-   ==========================================================  ================================================================
-   commit while a commit is pending                            answered busy; the pending commit goes on
-   bank write while a commit is pending                        answered busy; the bank keeps the value that is being applied
-   bank read while a commit is pending                         answered ok with the held value
-   read of a mirror register during a commit                   answered ok with the state before or after the commit, never a mix of one register's bits
-   commit in a running group                                   applied at the multiframe N that the engine names (Section 5 of the specification)
-   commit in an idle group, or during a drop                   applied at once; the engine then hunts for a common marker
-   drop while a commit waits for its multiframe                the group goes idle and the pending settings are applied at once, result applied
-   admitted member that does not lock                          result admit timeout after five markers of the group; the running group is unchanged
-   commit with enable 0 in a running group                     the group stops at once and goes idle, result applied
-   core reset (``rst_n``) while a commit is pending            result cancelled; the bank is released; the core starts from reset values
-   core reset while no commit is pending                       mirror registers and commits answer core not ready until the core reports ready
+   =============================================================  =========================================================================================================================================================================================================================
+   case                                                           outcome
+   =============================================================  =========================================================================================================================================================================================================================
+   commit while a commit is pending                               answered busy; the pending commit goes on
+   bank write while a commit is pending                           answered busy; the bank keeps the value that is being applied
+   bank read while a commit is pending                            answered ok with the held value
+   read of a mirror register during a commit                      answered ok with the state before or after the commit, never a mix of one register's bits
+   commit in a running group                                      applied at the multiframe N that the engine names (Section 5 of the specification)
+   commit in an idle group, or during a drop                      applied at once; the engine then hunts for a common marker
+   drop while a commit waits for its multiframe                   the group goes idle and the pending settings are applied at once, result applied
+   admitted member that does not lock                             result admit timeout after five markers of the group; the running group is unchanged
+   commit with enable 0 in a running group                        the group stops at once and goes idle, result applied
+   core reset (``rst_n``) while a commit is pending               result cancelled; the bank is released; the core starts from reset values
+   core reset while no commit is pending                          mirror registers and commits answer core not ready until the core reports ready
    configuration reset (``cfg_rst_n``) while a commit is pending  the handshake completes and the core applies the commit; the bank keeps its values until the core has answered, then takes reset values; bank writes and commits are answered busy until then; the result is not recorded
-   configuration reset while no commit is pending              the bank, ``COMMIT_STATUS`` and the mirror take reset values
-   two ring packets back to back                               each is answered or forwarded in its own slot, with no idle cycle needed between them
-   ==========================================================  ================================================================
+   configuration reset while no commit is pending                 the bank, ``COMMIT_STATUS`` and the mirror take reset values
+   two ring packets back to back                                  each is answered or forwarded in its own slot, with no idle cycle needed between them
+   =============================================================  =========================================================================================================================================================================================================================
 
 5. Resets
 =========
@@ -380,12 +380,12 @@ gives what each reset does alone and its minimum length.
 
 .. table:: Table 11. Resets
 
-   ==============  =================  ============================================================================
-   reset           minimum length     effect alone
-   ==============  =================  ============================================================================
-   ``rst_n``       32 cycles of clk   every core register takes its reset value, including the partitions; slice outputs go invalid; member words are not captured; the configuration domain sees core not ready within 4 cycles of ``cfg_clk`` after the core's reset takes effect and cancels a pending commit; the core reports ready at the edge at which its reset ends
-   ``cfg_rst_n``   8 cycles of cfg_clk  the ring interface, ``COMMIT_STATUS`` and the mirror take reset values; ring words that arrive during reset are dropped and ``cfg_out_valid`` is low; the bank and the commit handshake follow Table 10; the core and its group run on unchanged
-   ==============  =================  ============================================================================
+   =============  ===================  ======================================================================================================================================================================================================================================================================================================================================
+   reset          minimum length       effect alone
+   =============  ===================  ======================================================================================================================================================================================================================================================================================================================================
+   ``rst_n``      32 cycles of clk     every core register takes its reset value, including the partitions; slice outputs go invalid; member words are not captured; the configuration domain sees core not ready within 4 cycles of ``cfg_clk`` after the core's reset takes effect and cancels a pending commit; the core reports ready at the edge at which its reset ends
+   ``cfg_rst_n``  8 cycles of cfg_clk  the ring interface, ``COMMIT_STATUS`` and the mirror take reset values; ring words that arrive during reset are dropped and ``cfg_out_valid`` is low; the bank and the commit handshake follow Table 10; the core and its group run on unchanged
+   =============  ===================  ======================================================================================================================================================================================================================================================================================================================================
 
 The core's reset takes effect at every register of the top and of every
 partition in the same cycle, 6 cycles of ``clk`` after ``rst_n`` is sampled

@@ -3,9 +3,9 @@
    specification.rst      Caliban-DSK design specification
    ==========================================================================
 
-==============================
+=========================
 Caliban-DSK specification
-==============================
+=========================
 
 1. Design
 =========
@@ -56,12 +56,12 @@ nets, early and late, at the SS, TT and FF corners.
 
 .. table:: Table 2. Clocks
 
-   ===========  ==========================  ===============  =============================
-   clock        functional mode             scan shift mode  domain
-   ===========  ==========================  ===============  =============================
-   ``clk``      0.709 ns (1.41 GHz)         10 ns            datapath and control
-   ``cfg_clk``  2.5 ns (400 MHz)            10 ns            management ring and registers
-   ===========  ==========================  ===============  =============================
+   ===========  ===================  ===============  =============================
+   clock        functional mode      scan shift mode  domain
+   ===========  ===================  ===============  =============================
+   ``clk``      0.709 ns (1.41 GHz)  10 ns            datapath and control
+   ``cfg_clk``  2.5 ns (400 MHz)     10 ns            management ring and registers
+   ===========  ===================  ===============  =============================
 
 The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 (``scan_en`` = 1, ``test_mode`` = 1). Every flop is a scan flop except the
@@ -76,12 +76,12 @@ kit's scan flops have no asynchronous clear. Table 3 gives the depths.
 
 .. table:: Table 3. Reset paths
 
-   ==============  ============  ==================  ==========================================
-   reset           synchronizer  pipeline            registers in reset
-   ==============  ============  ==================  ==========================================
-   ``rst_n``       2 flops       3 at the top, then the partition's input flop (the top's own logic gets the same depth)   6 edges after ``rst_n`` is sampled low
-   ``cfg_rst_n``   2 flops       1                   3 edges after ``cfg_rst_n`` is sampled low
-   ==============  ============  ==================  ==========================================
+   =============  ============  =======================================================================================  ==========================================
+   reset          synchronizer  pipeline                                                                                 registers in reset
+   =============  ============  =======================================================================================  ==========================================
+   ``rst_n``      2 flops       3 at the top, then the partition's input flop (the top's own logic gets the same depth)  6 edges after ``rst_n`` is sampled low
+   ``cfg_rst_n``  2 flops       1                                                                                        3 edges after ``cfg_rst_n`` is sampled low
+   =============  ============  =======================================================================================  ==========================================
 
 What each reset does alone, its minimum length and the outcome against a
 pending commit are given in the interface document, Sections 4.5 and 5. In
@@ -98,16 +98,16 @@ a word is captured at the partition's pins.
 
 .. table:: Table 4. Partition pipeline
 
-   ======  =====================================================================
-   edge    stage
-   ======  =====================================================================
-   c       capture registers at the ``in_`` pins
-   c+1     marker check stage; ``sts_`` registers report the word
-   c+2     bank holding register of the word's bank
-   c+3     SRAM write, in the first write slot at or after c+3 (c+3 or c+4)
-   c+4     SRAM read, in the read slot after the write (c+4 or c+5)
-   c+5     staging register (c+5 or c+6)
-   ======  =====================================================================
+   ====  ================================================================
+   edge  stage
+   ====  ================================================================
+   c     capture registers at the ``in_`` pins
+   c+1   marker check stage; ``sts_`` registers report the word
+   c+2   bank holding register of the word's bank
+   c+3   SRAM write, in the first write slot at or after c+3 (c+3 or c+4)
+   c+4   SRAM read, in the read slot after the write (c+4 or c+5)
+   c+5   staging register (c+5 or c+6)
+   ====  ================================================================
 
 A word captured at edge c is therefore in staging after edge c+6 at the
 latest, for any valid pattern, once its lane is released and its bank's
@@ -124,13 +124,13 @@ The states are given in Table 5.
 
 .. table:: Table 5. Marker lock states
 
-   =========  ==================================================================================
-   state      behaviour
-   =========  ==================================================================================
-   hunt       a marker word with the expected IDs starts the position counters at itself, with its MFN, and moves to presync
-   presync    a good marker at the next expected position counts; the third good marker in a row declares lock; a bad marker, or a marker flag anywhere else, returns to hunt
-   lock       a good marker clears the bad count; a bad marker (no marker flag, a wrong ID or a wrong MFN at the expected position) counts, and the third in a row loses lock and returns to hunt; marker flags elsewhere are ignored
-   =========  ==================================================================================
+   =======  =======================================================================================================================================================================================================================
+   state    behaviour
+   =======  =======================================================================================================================================================================================================================
+   hunt     a marker word with the expected IDs starts the position counters at itself, with its MFN, and moves to presync
+   presync  a good marker at the next expected position counts; the third good marker in a row declares lock; a bad marker, or a marker flag anywhere else, returns to hunt
+   lock     a good marker clears the bad count; a bad marker (no marker flag, a wrong ID or a wrong MFN at the expected position) counts, and the third in a row loses lock and returns to hunt; marker flags elsewhere are ignored
+   =======  =======================================================================================================================================================================================================================
 
 While locked, a marker at its expected position with a wrong ID pulses
 ``sts_id_error``, and a word whose ``in_frame_start`` differs from its
@@ -207,13 +207,13 @@ The depths that the readiness rule rests on are given in Table 6.
 
 .. table:: Table 6. Depths of the readiness rule
 
-   =====  ======  =============================================================================
-   name   cycles  path
-   =====  ======  =============================================================================
-   D      6       capture at the partition pins to the word in staging
-   S      3       partition ``sts_`` register to the engine's count register (two transport stages and the count)
-   B      3       engine decision register to the partition's command register (two transport stages and the command register)
-   =====  ======  =============================================================================
+   ====  ======  ============================================================================================================
+   name  cycles  path
+   ====  ======  ============================================================================================================
+   D     6       capture at the partition pins to the word in staging
+   S     3       partition ``sts_`` register to the engine's count register (two transport stages and the count)
+   B     3       engine decision register to the partition's command register (two transport stages and the command register)
+   ====  ======  ============================================================================================================
 
 A word captured at edge c is reported at edge c+1 and counted at edge c+4.
 The earliest decision that may strobe it is registered at edge c+5, reaches
@@ -337,20 +337,20 @@ at edge c.
 
 .. table:: Table 7. Latency
 
-   =====================================================  ======
-   step                                                   edge
-   =====================================================  ======
-   capture at the partition pins                          c
-   ``sts_`` report                                        c+1
-   status transport, two stages                           c+3
-   count in the engine                                    c+4
-   decision register (strobe)                             c+5
-   command transport, two stages                          c+7
-   partition command register                             c+8
-   ``out_`` register                                      c+9
-   data transport, two stages                             c+11
-   crossbar and output register                           c+12
-   =====================================================  ======
+   =============================  ====
+   step                           edge
+   =============================  ====
+   capture at the partition pins  c
+   ``sts_`` report                c+1
+   status transport, two stages   c+3
+   count in the engine            c+4
+   decision register (strobe)     c+5
+   command transport, two stages  c+7
+   partition command register     c+8
+   ``out_`` register              c+9
+   data transport, two stages     c+11
+   crossbar and output register   c+12
+   =============================  ====
 
 The latency is 12 cycles against the limit of 16. Four cycles remain for
 transport stages that the floorplan may need.

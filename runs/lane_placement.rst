@@ -3,9 +3,9 @@
    lane_placement.rst      First placement of deskew_lane
    ==========================================================================
 
-=====================================
+==========================================
 deskew_lane: first synthesis and placement
-=====================================
+==========================================
 
 1. Run
 ======
@@ -37,21 +37,21 @@ Table 1 gives the figures of the placed partition.
 
 .. table:: Table 1. deskew_lane placed
 
-   ===================================  ===================
-   figure                               value
-   ===================================  ===================
-   setup slack, worst                   +124.0 ps
-   setup TNS                            0
-   hold slack, worst (ideal clock)      +16.1 ps
-   cells (without taps)                 6,538
-   standard-cell area                   1,243.2 um2
-   utilization (cells, taps, macros)    60.3%
-   port buffers                         296 in, 277 out
-   scan flops, chains                   2,585 in 4 chains of 644 to 647
-   clock gates                          14 (ICGx1, RVT)
-   SLVT cells                           0
-   global route overflow                0 (tightest gcell 91%)
-   ===================================  ===================
+   =================================  ===============================
+   figure                             value
+   =================================  ===============================
+   setup slack, worst                 +124.0 ps
+   setup TNS                          0
+   hold slack, worst (ideal clock)    +16.1 ps
+   cells (without taps)               6,538
+   standard-cell area                 1,243.2 um2
+   utilization (cells, taps, macros)  60.3%
+   port buffers                       296 in, 277 out
+   scan flops, chains                 2,585 in 4 chains of 644 to 647
+   clock gates                        14 (ICGx1, RVT)
+   SLVT cells                         0
+   global route overflow              0 (tightest gcell 91%)
+   =================================  ===============================
 
 The worst path runs from the capture register ``in_data_q[26]`` through the
 marker check to ``u_lock.sts_mfn[5]``:

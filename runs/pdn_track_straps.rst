@@ -3,9 +3,9 @@
    pdn_track_straps.rst    M6 straps between reserved tracks
    ==========================================================================
 
-===================================
+====================================
 Power straps between reserved tracks
-===================================
+====================================
 
 1. Cause
 ========
@@ -43,16 +43,16 @@ Table 1 gives the partition grid before and after.
 
 .. table:: Table 1. Partition M6 straps
 
-   ================================  ===========  ===========
-   figure                            before       after
-   ================================  ===========  ===========
-   M6 straps                         0            32
-   M5-M6 vias                        0            768
-   supply pins                       none         VDD, VSS on M6
-   check_power_grid VDD, VSS         not run      connected
-   supply shapes near a reserved     0            0
+   =============================  =======  ==============
+   figure                         before   after
+   =============================  =======  ==============
+   M6 straps                      0        32
+   M5-M6 vias                     0        768
+   supply pins                    none     VDD, VSS on M6
+   check_power_grid VDD, VSS      not run  connected
+   supply shapes near a reserved  0        0
    M6 track (floorplan check)
-   ================================  ===========  ===========
+   =============================  =======  ==============
 
 Static IR drop is not yet judged: it needs the routed partition and the
 workload's activity.

@@ -19,18 +19,18 @@ Table 1 gives the partition's first synthesis against the plan's estimate.
 
 .. table:: Table 1. deskew_lane synthesis
 
-   ===============================  ==========  ==========
-   figure                           estimate    measured
-   ===============================  ==========  ==========
-   cells                            30,000      5,695
-   registers (DFFHQNx1, x2)                     2,585
-   inverters on register outputs                1,887
-   clock gates (ICGx1, RVT)                     14
-   SRAM macros                      4           4
-   standard-cell area                           994.8 um2
-   area with scan flops                         1,183.3 um2
-   slack by the synthesis estimate              +10 ps
-   ===============================  ==========  ==========
+   ===============================  ========  ===========
+   figure                           estimate  measured
+   ===============================  ========  ===========
+   cells                            30,000    5,695
+   registers (DFFHQNx1, x2)                   2,585
+   inverters on register outputs              1,887
+   clock gates (ICGx1, RVT)                   14
+   SRAM macros                      4         4
+   standard-cell area                         994.8 um2
+   area with scan flops                       1,183.3 um2
+   slack by the synthesis estimate            +10 ps
+   ===============================  ========  ===========
 
 The kit's plain flop has only an inverting output, so about three registers
 in four read through an inverter. The partition holds a fifth of the planned

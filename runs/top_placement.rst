@@ -3,9 +3,9 @@
    top_placement.rst       First placements of caliban_dsk
    ==========================================================================
 
-==================================
+====================================
 caliban_dsk: synthesis and placement
-==================================
+====================================
 
 1. Runs
 =======
@@ -18,14 +18,14 @@ decided something.
 
 .. table:: Table 1. Top placements
 
-   =====  ============================================  =========  ===========  ======  =============
-   run    change                                        WNS (ps)   TNS (ps)     cells   cell area
-   =====  ============================================  =========  ===========  ======  =============
-   1      first run with the pointer engine             -132.3     -2,117.2     54,878  7,412 um2
-   2      commit-result crossing constraint renamed     -38.4      -2,687.4     53,488  7,242 um2
-   3      reference MFN registered in the engine        +9.3       0            55,807  7,479 um2
-   4      readiness cleared at retirement (this tree)   +13.9      0            53,465  7,216 um2
-   =====  ============================================  =========  ===========  ======  =============
+   ===  ===========================================  ========  ========  ======  =========
+   run  change                                       WNS (ps)  TNS (ps)  cells   cell area
+   ===  ===========================================  ========  ========  ======  =========
+   1    first run with the pointer engine            -132.3    -2,117.2  54,878  7,412 um2
+   2    commit-result crossing constraint renamed    -38.4     -2,687.4  53,488  7,242 um2
+   3    reference MFN registered in the engine       +9.3      0         55,807  7,479 um2
+   4    readiness cleared at retirement (this tree)  +13.9     0         53,465  7,216 um2
+   ===  ===========================================  ========  ========  ======  =========
 
 2. Paths and fixes
 ==================
