@@ -151,3 +151,18 @@ check-supplies-case: $(BUILD)/$(LANE)/place.odb
 	    $(ROUTER) -log $(BUILD)/$(LANE)/check_supplies_case.log tests/cases/check_supplies_floating.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/$(LANE)/check_supplies_case.log; exit 1; }
 	grep 'failed as it must' $(BUILD)/$(LANE)/check_supplies_case.log
+
+# ----------------------------------------------------------------------------
+# Flat timing across the levels, on the placed netlists
+# ----------------------------------------------------------------------------
+
+flat-timing: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
+	mkdir -p $(BUILD)/flat
+	env FLAT_LEFS="$(KIT_LEFS_PICTURE)" FLAT_DEF=$(BUILD)/$(LANE)/place.def FLAT_NETLIST=$(BUILD)/flat/$(LANE).v \
+	    openroad -exit scripts/flat_netlist.tcl > $(BUILD)/flat/$(LANE).log 2>&1
+	env FLAT_LEFS="$(KIT_LEFS_PICTURE) $(LANE_VIEWS)/$(LANE).lef" FLAT_DEF=$(BUILD)/$(TOP)/place.def FLAT_NETLIST=$(BUILD)/flat/$(TOP).v \
+	    openroad -exit scripts/flat_netlist.tcl > $(BUILD)/flat/$(TOP).log 2>&1
+	env FLAT_LEFS="$(KIT_LEFS_PICTURE)" FLAT_LIBERTY="$(LIBERTY_SS) $(MACRO_LIBERTY)" FLAT_NETLISTS="$(BUILD)/flat/$(LANE).v $(BUILD)/flat/$(TOP).v" \
+	    FLAT_REPORT=$(BUILD)/flat/timing.rpt openroad -exit scripts/flat_timing.tcl > $(BUILD)/flat/timing.log 2>&1 \
+	    || { tail -20 $(BUILD)/flat/timing.log; exit 1; }
+	grep '^flat timing' $(BUILD)/flat/timing.log

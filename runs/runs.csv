@@ -7,3 +7,4 @@ top_place_1,caliban_dsk,place,-132.3,-2117.2,37.8,0.0,0,,7412.2,54878,,30,commit
 top_place_2,caliban_dsk,place,-38.4,-2687.4,37.8,0.0,0,,7242.1,53488,,30,reference MFN select in front of the command registers
 top_place_3,caliban_dsk,place,9.3,0.0,37.8,0.0,0,,7479.2,55807,,30,reference MFN registered
 top_place_4,caliban_dsk,place,13.9,0.0,37.8,0.0,0,,7215.6,53465,55.0,30,readiness cleared at retirement; outline 1223.856 x 152.256 um
+flat_place_1,caliban_dsk+deskew_lane,place (flat),55.3,0.0,14.5,0.0,,,,,,18,both placed netlists linked; no wire parasitics; ideal clock

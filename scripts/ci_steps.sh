@@ -45,6 +45,7 @@ step flow make place
 step floorplan-check make check-floorplan
 step floorplan-check-cases make check-floorplan-cases
 step supplies-check-case make check-supplies-case
+step flat-timing make flat-timing
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing

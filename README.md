@@ -38,6 +38,7 @@ sign-off run are the next work. The figures below come from commit
 | cells, partition | estimate 30,000 | 5,695 synthesized | `runs/synthesis.rst` |
 | cells, top's own logic | estimate 37,000 | 29,371 synthesized | `runs/synthesis.rst` |
 | setup and hold uncertainty | 25 ps, 8 ps | in the SDC of both levels | `signoff --early` |
+| flat setup and hold, both levels linked | >= 0 | +55.3 ps, +14.5 ps (no wire parasitics, ideal clock) | `make flat-timing` |
 | clock skew across the hierarchy | <= 120 ps | not measured (no clock tree yet) | open |
 | static IR drop | 1% partition, 2% top | not measured | open |
 | item 7 rules on final DEFs | 0 violations | not measured (no final DEF) | open |
@@ -54,8 +55,10 @@ Open, each with its reason in `signoff/pending` or below:
 
 - The protocol models (`make model`) do not yet finish within five minutes,
   so they count as failed; their findings are in the specification.
-- Flat timing across the two levels from the project's own script is not
-  written yet.
+- Flat timing across the two levels (`make flat-timing`) links both placed
+  netlists and reads +55.3 ps of setup and +14.5 ps of hold slack at the slow
+  corner, without wire parasitics or clock trees; with extracted parasitics
+  it waits for routing.
 - The north strip carries more wires than 70% of its M4 and M6 tracks at the
   cuts beside the centre (DR-8); global route still shows no overflow.
 - Clock trees, routing, GDS, hand-off views, IR drop and the item 7 rule
