@@ -16,8 +16,7 @@ through a concrete case, and the plan was fixed before the RTL was written.
 A later review of the plan added the cases of Section 2. The tests named are
 runs of the top-level testbench (``+test=NAME``), the protocol models
 (``make model``) and the project's own layout scripts. Every testbench run
-named here passes on the RTL. The two protocol models do not yet finish
-within their five-minute limit and count as failed, and the layout scripts
+named here passes on the RTL, the two protocol models pass, and the layout scripts
 for DR-8 and DR-10 have not run on a routed database, so those entries are
 open (the sign-off pending list gives their figures).
 

@@ -27,10 +27,12 @@ const
   RETIRE_WRITES   : 1;
   IDLE_WRITES     : 1;
 
-  -- Protocol variants that the model has shown to fail
-  EARLY_PRIME     : false;   -- prime an admitted member before the boundary
-  LATE_STOP       : false;   -- stop retired members with the switch strobe
-  NO_DRAIN        : false;   -- name N whatever the backlog
+  -- Protocol choices, as built. The common strobe fails unless admitted
+  -- members are primed at the boundary and retired ones stopped before it.
+  COMMON_STROBE      : false;  -- one strobe bit to every lane
+  PRIME_AT_BOUNDARY  : false;  -- prime only once the group has read up to N
+  STOP_BEFORE_SWITCH : false;  -- stop retired lanes before the switch strobe
+  DRAIN_BEFORE_NAME  : false;  -- name N only once the backlog has drained
 
   SEQUENCE        : FRAME_LONG * MFN_LONG;
   MEMBER_ANCHOR   : 0;
@@ -459,7 +461,7 @@ begin
   end;
 
   -- Command register loads
-  l.strobe := control[2].strobe;
+  l.strobe := control[2].strobe & (COMMON_STROBE | control[2].group[m]);
   l.command := control[2].command[m];
   if l.command = COMMAND_RELEASE | l.command = COMMAND_SWITCH then
     l.command_mfn := control[2].mfn[m];
@@ -536,7 +538,7 @@ begin
         if engine.target[m] then
           strobe := strobe & ready(m);
           group[m] := true;
-        elsif engine.counted[m] & !LATE_STOP then
+        elsif engine.counted[m] & STOP_BEFORE_SWITCH then
           strobe := false;
         end;
       end;
@@ -592,7 +594,7 @@ begin
 
   -- Prime of each admitted member whose marker N has arrived
   if engine.group = RUNNING & engine.step = AWAIT_SWITCH & !drop
-     & (EARLY_PRIME | boundary) then
+     & (!PRIME_AT_BOUNDARY | boundary) then
     for m : member_t do
       if engine.target[m] & !engine.active[m] & !engine.primed[m]
          & engine.seen[m] & engine.last_mfn[m] = engine.switch_mfn then
@@ -639,7 +641,7 @@ begin
     if boundary then
       for m : member_t do
         if engine.active[m] & !engine.target[m] & engine.counted[m]
-           & (!LATE_STOP | strobe) then
+           & (STOP_BEFORE_SWITCH | strobe) then
           outgoing.command[m] := COMMAND_STOP;
         end;
       end;
@@ -693,7 +695,7 @@ begin
   if boundary & !drop then
     for m : member_t do
       if engine.active[m] & !engine.target[m] & engine.counted[m]
-         & (!LATE_STOP | strobe) then
+         & (STOP_BEFORE_SWITCH | strobe) then
         forget_member(m);
       end;
     end;
@@ -789,7 +791,7 @@ begin
           backlog := true;
         end;
       end;
-      if backlog | NO_DRAIN then
+      if backlog | !DRAIN_BEFORE_NAME then
       k := name_switch();
       -- No remaining member may have checked marker N already.
       for m : member_t do

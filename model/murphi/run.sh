@@ -33,7 +33,7 @@ for model in group_messages pointer_pipeline; do
     echo "FAIL  $model: $(grep -m1 -i 'error\|failed\|violated' "$log")"
     status=1
   else
-    echo "PASS  $model: $(grep -m1 'states' "$log" | tr -s ' ')"
+    echo "PASS  $model: $(grep -i 'states' "$log" | tail -1 | tr -s ' \t' ' ')"
   fi
 done
 

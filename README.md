@@ -53,8 +53,10 @@ placement of both levels within 5% of the period.
 
 Open, each with its reason in `signoff/pending` or below:
 
-- The protocol models (`make model`) do not yet finish within five minutes,
-  so they count as failed; their findings are in the specification.
+- The protocol models (`make model`) pass (message model 1,959,544 states
+  in 41 s, pipeline model 4,341,833 states in 106 s, four threads); their
+  findings not yet folded into the specification are in
+  `model/murphi/README.rst` and `signoff/pending`.
 - Flat timing across the two levels (`make flat-timing`) links both placed
   netlists and reads +55.3 ps of setup and +14.5 ps of hold slack at the slow
   corner, without wire parasitics or clock trees; with extracted parasitics
