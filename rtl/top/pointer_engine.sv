@@ -49,31 +49,37 @@ module pointer_engine #(
 
   localparam logic [7:0] BUILT = 8'((1 << MEMBERS) - 1);
 
+  // Words past the common marker that the latest member may hold at release
+  localparam int RELEASE_BACKLOG = 64;
+
   // ==========================================================================
   // Member tables
   // ==========================================================================
 
-  logic [7:0]      lock;
-  logic [7:0]      marker_seen;
-  logic [7:0][7:0] last_mfn;
-  logic [7:0][9:0] since;
-  logic [7:0][9:0] since_next;
-  logic [7:0][9:0] count;
-  logic [7:0]      count_many;
-  logic [7:0]      count_one;
-  logic [7:0]      holds_word;
-  logic [7:0]      ready;
-  logic [7:0][2:0] prime_timer;
-  logic [7:0]      start_count;
-  logic [7:0]      read_now;
+  logic [7:0]             lock;
+  logic [7:0]             marker_seen;
+  logic [7:0][7:0]        last_mfn;
+  logic [7:0][15:0]       since;
+  logic [7:0][15:0]       since_next;
+  logic [7:0][9:0]        since_count;
+  logic [7:0]             missed;
+  logic [7:0][9:0]        count;
+  logic [7:0]             count_many;
+  logic [7:0]             count_one;
+  logic [7:0]             holds_word;
+  logic [7:0]             ready;
+  logic [7:0][2:0]        prime_timer;
+  logic [7:0]             start_count;
+  logic                   marker_missed;
+  logic [7:0]             read_now;
 
   for (genvar m = 0; m < 8; m++) begin : g_since
     always_comb begin
       since_next[m] = since[m];
       if (sts_word[m] & sts_marker[m]) begin
-        since_next[m] = 10'd1;
-      end else if (sts_word[m] & (since[m] != 10'h3FF)) begin
-        since_next[m] = since[m] + 10'd1;
+        since_next[m] = 16'd1;
+      end else if (sts_word[m] & (since[m] != 16'hFFFF)) begin
+        since_next[m] = since[m] + 16'd1;
       end
     end
   end
@@ -99,9 +105,24 @@ module pointer_engine #(
     end
   end
 
-  // Counts of words not yet read. A member holds the next word when its
-  // count is at least one after this cycle's arrival, which the flags give
-  // without waiting for the adder.
+  // A count starts from the words since the marker, held at the count's
+  // width, so that a late start ends in a drop.
+  for (genvar m = 0; m < 8; m++) begin : g_since_count
+    assign since_count[m] = (since_next[m][15:10] != 6'd0) ? 10'h3FF : since_next[m][9:0];
+  end
+
+  // Counts of words not yet read. The count takes the strobe from the
+  // decision register, a cycle late, so that no adder follows the decision.
+  // The flags then tell whether the count, less a strobe still to be taken,
+  // holds the next word.
+  logic [7:0][9:0] count_next;
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      count_next[m] = count[m] + 10'(sts_word[m]) - 10'(ctl_strobe[m]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       count      <= '0;
@@ -110,24 +131,19 @@ module pointer_engine #(
     end else begin
       for (int m = 0; m < 8; m++) begin
         if (start_count[m]) begin
-          count[m] <= since_next[m];
+          count[m]      <= since_count[m];
+          count_many[m] <= since_next[m] > 16'd1;
+          count_one[m]  <= since_next[m] == 16'd1;
         end else begin
-          count[m] <= count[m] + 10'(sts_word[m]) - 10'(read_now[m]);
-        end
-      end
-      for (int m = 0; m < 8; m++) begin
-        if (start_count[m]) begin
-          count_many[m] <= since_next[m] > 10'd1;
-          count_one[m]  <= since_next[m] == 10'd1;
-        end else begin
-          count_many[m] <= (count[m] + 10'(sts_word[m]) - 10'(read_now[m])) > 10'd1;
-          count_one[m]  <= (count[m] + 10'(sts_word[m]) - 10'(read_now[m])) == 10'd1;
+          count[m]      <= count_next[m];
+          count_many[m] <= count_next[m] > 10'd1;
+          count_one[m]  <= count_next[m] == 10'd1;
         end
       end
     end
   end
 
-  assign holds_word = count_many | count_one;
+  assign holds_word = count_many | (count_one & ~ctl_strobe);
 
   // ==========================================================================
   // Applied settings
@@ -147,6 +163,20 @@ module pointer_engine #(
     multiframe_last  <= multiframe_words - 16'd1;
   end
 
+  // A member that has not reported its marker within a multiframe has missed
+  // it, and its last MFN no longer names the multiframe it is in.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      missed <= '0;
+    end else begin
+      for (int m = 0; m < 8; m++) begin
+        missed[m] <= since_next[m] > multiframe_words;
+      end
+    end
+  end
+
+  assign marker_missed = (missed & active) != 8'd0;
+
   // ==========================================================================
   // Group state and read position
   // ==========================================================================
@@ -165,11 +195,23 @@ module pointer_engine #(
   logic        release_group;
   logic [7:0]  reference_mfn;
   logic        common_marker;
+  logic        fresh_marker;
   logic        drop;
   logic        switch_now;
   step_t       step;
 
-  assign at_switch = switch_armed & (read_position == 16'd0) & (read_mfn == switch_mfn);
+  // The next strobe is the switch strobe. The flag is registered with the
+  // read position, since it is needed in the cycle after the strobe that
+  // ends multiframe N - 1.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      at_switch <= 1'b0;
+    end else if (drop | switch_now | release_group | !switch_armed) begin
+      at_switch <= 1'b0;
+    end else if (strobe) begin
+      at_switch <= (read_position == multiframe_last) & ((read_mfn + 8'd1) == switch_mfn);
+    end
+  end
   assign test_set  = at_switch ? new_set : active;
 
   // One decision for the whole group
@@ -201,18 +243,25 @@ module pointer_engine #(
     end
   end
 
+  // The release also waits for a marker that the latest member has just
+  // reported. Words that it holds past the marker at release stay as a
+  // backlog in every store, and only idle input cycles drain it.
   always_comb begin
     common_marker = (active != 8'd0);
+    fresh_marker  = 1'b0;
     for (int m = 0; m < 8; m++) begin
       if (active[m]) begin
-        if (!lock[m] | !marker_seen[m] | (last_mfn[m] != reference_mfn) | (since[m] > 10'(RELEASE_LIMIT))) begin
+        if (!lock[m] | !marker_seen[m] | (last_mfn[m] != reference_mfn) | (since[m] > 16'(RELEASE_LIMIT))) begin
           common_marker = 1'b0;
+        end
+        if (since[m] <= 16'(RELEASE_BACKLOG)) begin
+          fresh_marker = 1'b1;
         end
       end
     end
   end
 
-  assign release_group = (group_state == GROUP_IDLE) & common_marker & (step == STEP_WAIT);
+  assign release_group = (group_state == GROUP_IDLE) & common_marker & fresh_marker & (step == STEP_WAIT);
 
   // Loss of lock, a count past the store, or a release that missed
   always_comb begin
@@ -366,7 +415,7 @@ module pointer_engine #(
     end
     name_late = 1'b0;
     for (int m = 0; m < 8; m++) begin
-      if (active[m] & (last_mfn[m] == group_mfn) & ((16'(since[m]) + 16'(SWITCH_GUARD)) >= multiframe_words)) begin
+      if (active[m] & (last_mfn[m] == group_mfn) & ((17'(since[m]) + 17'(SWITCH_GUARD)) >= 17'(multiframe_words))) begin
         name_late = 1'b1;
       end
     end
@@ -492,7 +541,7 @@ module pointer_engine #(
         STEP_NAME: begin
           if (group_state != GROUP_RUNNING) begin
             step <= STEP_CHECK;
-          end else begin
+          end else if (!marker_missed) begin
             switch_armed <= 1'b1;
             switch_mfn   <= named_mfn;
             step         <= STEP_SWITCH;
@@ -559,7 +608,7 @@ module pointer_engine #(
     end
   end
 
-  assign send_switch = (step == STEP_NAME) & (group_state == GROUP_RUNNING);
+  assign send_switch = (step == STEP_NAME) & (group_state == GROUP_RUNNING) & !marker_missed;
 
   always_comb begin
     prime_due   = '0;
@@ -603,18 +652,21 @@ module pointer_engine #(
   // Crossbar map
   // ==========================================================================
 
-  settings_t map_source;
+  // The map of the pending settings is registered ahead of its use, which
+  // keeps the position decode off the switch strobe's path. At a full
+  // commit the applied settings equal the pending ones.
+  logic [7:0][2:0] pending_member;
+  logic [15:0]     pending_slice_enable;
 
   always_comb begin
-    map_source = switch_now ? pending : applied;
     active_members = '0;
     for (int m = 0; m < 8; m++) begin
-      active_members = active_members + 4'(map_source.member_enable[m] & BUILT[m]);
+      active_members = active_members + 4'(pending.member_enable[m] & BUILT[m]);
     end
     position_member = '0;
     for (int p = 0; p < 8; p++) begin
       for (int m = 0; m < 8; m++) begin
-        if (map_source.member_enable[m] & BUILT[m] & (map_source.position[m] == 3'(p))) begin
+        if (pending.member_enable[m] & BUILT[m] & (pending.position[m] == 3'(p))) begin
           position_member[p] = 3'(m);
         end
       end
@@ -629,12 +681,17 @@ module pointer_engine #(
   end
 
   always_ff @(posedge clk) begin
+    pending_member       <= position_member;
+    pending_slice_enable <= slice_enable;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       map_member       <= '0;
       map_slice_enable <= '0;
     end else if (switch_now | (step == STEP_FULL_DONE)) begin
-      map_member       <= position_member;
-      map_slice_enable <= slice_enable;
+      map_member       <= pending_member;
+      map_slice_enable <= pending_slice_enable;
     end
   end
 
