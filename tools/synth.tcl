@@ -11,6 +11,7 @@ set file_list  $::env(DESIGN_FILE_LIST)
 set sdc        $::env(DESIGN_SDC)
 set netlist    $::env(SYNTH_NETLIST)
 set report_dir $::env(SYNTH_REPORTS)
+set stage_dir  $::env(SYNTH_STAGES)
 set libraries  $::env(SYNTH_LIBERTY)
 set macro_libs $::env(SYNTH_MACRO_LIBERTY)
 set dont_use   $::env(SYNTH_DONT_USE)
@@ -71,7 +72,8 @@ read_sdc -read_dir $sdc_dir $sdc
 # Build and reports
 # ----------------------------------------------------------------------------
 
-synthesize -effort medium
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+synthesize -effort medium -stages $stage_dir
 report_results
 report_cell_usage
 write_netlist $netlist

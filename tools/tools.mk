@@ -20,8 +20,9 @@ ROUTER_HOOKS := tools/hooks
 define synthesis_rule
 $(BUILD)/$(1)/synth.v: $(2) $(SYNTH_SCRIPT) constraints/$(1).func.sdc $$(shell cat $(2) 2>/dev/null)
 	mkdir -p $(BUILD)/$(1)
+	rm -rf $(BUILD)/$(1)/stages
 	env DESIGN_TOP=$(1) DESIGN_FILE_LIST=$(2) DESIGN_SDC=constraints/$(1).func.sdc \
-	    SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(BUILD)/$(1)/synth SYNTH_BLACKBOXES="$(3)" \
+	    SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(BUILD)/$(1)/synth SYNTH_STAGES=$(BUILD)/$(1)/stages SYNTH_BLACKBOXES="$(3)" \
 	    SYNTH_LIBERTY="$$(LIBERTY_SS)" SYNTH_MACRO_LIBERTY="$$(MACRO_LIBERTY)" SYNTH_DONT_USE="$$(DONT_USE)" \
 	    THREADS=$(THREADS) $(SYNTHESIS) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/synth.log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
@@ -33,23 +34,30 @@ endef
 # ----------------------------------------------------------------------------
 
 # $(1) block, $(2) stage, $(3) inputs
+# A stage runs again only when the content of its inputs has changed, so
+# that a checkout with new file dates keeps the databases that still hold.
+# $(1) block, $(2) stage, $(3) inputs
 define layout_rule
 $(BUILD)/$(1)/$(2).odb: flow/$(1)/$(2).tcl $(3) $(FLOW_LIBRARY)
 	mkdir -p $(BUILD)/$(1)
-	env FLOW_BLOCK=$(1) FLOW_HOOKS=$(ROUTER_HOOKS) THREADS=$(THREADS) $(BLOCK_VIEWS_$(1)) \
-	    $(ROUTER) -log $(BUILD)/$(1)/$(2).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
-	grep -h '^stage summary\|^outline\|^scan: [0-9]\|^reserved\|^padding\|^straps\|GRT-9011\|^Total  \|^cut ' $(BUILD)/$(1)/$(2).log || true
+	scripts/same_inputs.sh check $$@ $$^ || { \
+	    env FLOW_BLOCK=$(1) FLOW_HOOKS=$(ROUTER_HOOKS) THREADS=$(THREADS) $(BLOCK_VIEWS_$(1)) \
+	        $(ROUTER) -log $(BUILD)/$(1)/$(2).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
+	        || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	    scripts/same_inputs.sh record $$@ $$^; }
+	grep -h '^stage summary\|^outline\|^scan: [0-9]\|^reserved\|^padding\|^straps\|GRT-9011\|^Total  \|^cut \|^router violations' $(BUILD)/$(1)/$(2).log || true
 endef
 
 # $(1) block, $(2) input database; one run per corner, slow corner last
 define views_rule
 $(BUILD)/$(1)/views.odb: flow/$(1)/views.tcl $(2) $(FLOW_LIBRARY)
-	for corner in FF TT SS; do \
-	    env FLOW_BLOCK=$(1) VIEW_CORNER=$$$$corner THREADS=$(THREADS) \
-	        $(ROUTER) -log $(BUILD)/$(1)/views_$$$$corner.log flow/$(1)/views.tcl > /dev/null 2>&1 \
-	        || { tail -30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
-	done
+	scripts/same_inputs.sh check $$@ $$^ || { \
+	    for corner in FF TT SS; do \
+	        env FLOW_BLOCK=$(1) VIEW_CORNER=$$$$corner THREADS=$(THREADS) $(BLOCK_VIEWS_$(1)) \
+	            $(ROUTER) -log $(BUILD)/$(1)/views_$$$$corner.log flow/$(1)/views.tcl > /dev/null 2>&1 \
+	            || { tail -30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
+	    done; \
+	    scripts/same_inputs.sh record $$@ $$^; }
 endef
 
 # ----------------------------------------------------------------------------
