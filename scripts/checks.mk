@@ -1,0 +1,76 @@
+# ============================================================================
+# checks.mk         Rule report and target checks on the layouts
+# ============================================================================
+
+RULES_STAGE   ?= final
+TARGETS_STAGE ?= final
+
+CHECK_DIR     = $(BUILD)/checks
+PARTITION_LEF = $(BUILD)/$(LANE)/views/$(LANE).lef
+
+# The SLVT cells are read too, so that a layout that uses them can be
+# judged.
+SLVT_LEFS := $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+RULES_CASES   := $(wildcard tests/cases/check_rules_*.tcl)
+TARGETS_CASES := $(wildcard tests/cases/check_targets_*.tcl)
+
+.PHONY: check-rules check-targets check-rules-cases check-targets-cases
+
+# ----------------------------------------------------------------------------
+# Inputs of each level, $(1) the stage
+# ----------------------------------------------------------------------------
+
+partition_inputs = CHECK_LEVEL=partition CHECK_LEFS=$(SLVT_LEFS) CHECK_DEF=$(BUILD)/$(LANE)/$(1).def
+top_inputs       = CHECK_LEVEL=top CHECK_LEFS=$(SLVT_LEFS) CHECK_DEF=$(BUILD)/$(TOP)/$(1).def \
+                   CHECK_PARTITION_DEF=$(BUILD)/$(LANE)/$(1).def CHECK_PARTITION_LEF=$(PARTITION_LEF)
+
+check-rules check-rules-cases:     private CHECK_SCRIPT = check_rules
+check-rules check-rules-cases:     private CHECK_STAGE  = $(RULES_STAGE)
+check-rules-cases:                 private CHECK_CASES  = $(RULES_CASES)
+check-targets check-targets-cases: private CHECK_SCRIPT = check_targets
+check-targets check-targets-cases: private CHECK_STAGE  = $(TARGETS_STAGE)
+check-targets-cases:               private CHECK_CASES  = $(TARGETS_CASES)
+check-rules check-targets check-rules-cases check-targets-cases: private THREADS = 2
+
+# ----------------------------------------------------------------------------
+# Checks on both levels
+# ----------------------------------------------------------------------------
+
+# Both levels run even when the first misses, so that the report is whole.
+check-rules check-targets:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for block in $(LANE) $(TOP); do \
+	    log=$(CHECK_DIR)/$(CHECK_SCRIPT)_$${block}_$(CHECK_STAGE).log; \
+	    if [ $$block = $(TOP) ]; then inputs="$(call top_inputs,$(CHECK_STAGE))"; \
+	    else inputs="$(call partition_inputs,$(CHECK_STAGE))"; fi; \
+	    env $$inputs $(ROUTER_RUN) scripts/$(CHECK_SCRIPT).tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(pass|MISS|note) ' $$log; \
+	    grep '^$(CHECK_SCRIPT) ' $$log || { echo "$(CHECK_SCRIPT) $$block stopped without a verdict:"; tail -20 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Bad cases, each of which must fail on the miss that it names
+# ----------------------------------------------------------------------------
+
+check-rules-cases check-targets-cases:
+	@mkdir -p $(CHECK_DIR)
+	@if [ -z "$(CHECK_CASES)" ]; then echo "no bad cases for $(CHECK_SCRIPT)"; exit 1; fi
+	@for case in $(CHECK_CASES); do \
+	    block=$$(sed -n 's/^# block: *//p' $$case); \
+	    expect=$$(sed -n 's/^# expect: *//p' $$case); \
+	    log=$(CHECK_DIR)/$$(basename $$case .tcl).log; \
+	    if [ $$block = $(TOP) ]; then inputs="$(call top_inputs,$(CHECK_STAGE))"; \
+	    elif [ $$block = $(LANE) ]; then inputs="$(call partition_inputs,$(CHECK_STAGE))"; \
+	    else echo "$$case: no block named"; exit 1; fi; \
+	    if [ -z "$$expect" ]; then echo "$$case: no expected miss named"; exit 1; fi; \
+	    if env $$inputs CHECK_EDIT=$$case $(ROUTER_RUN) scripts/$(CHECK_SCRIPT).tcl > $$log 2>&1; then \
+	        echo "$$case: the check passed a bad input"; exit 1; \
+	    elif ! grep -q "^MISS  $$expect " $$log; then \
+	        echo "$$case: the check failed without a miss of $$expect"; grep '^MISS' $$log; tail -5 $$log; exit 1; \
+	    else \
+	        echo "$$case: failed as it must"; grep "^MISS  $$expect " $$log; \
+	    fi; \
+	done
