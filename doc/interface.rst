@@ -333,6 +333,20 @@ and answers with one of the results of Table 9, which ``COMMIT_STATUS`` bits
    5     refused        frame sizes may change only while no group runs; nothing changed
    ====  =============  =================================================================================
 
+The result and the mirror cross on separate handshakes, so ``COMMIT_STATUS``
+can show a result before the mirror shows the state that the commit produced.
+A mirror register holds the core state as sampled when the last completed
+mirror cycle began. The lock bits of ``GROUP_STATE`` lag the most. A commit
+that disables a member (a retirement, or a commit that leaves the member out
+of an idle group) clears its lock only after the write has passed the settings
+bus, the partition and the status transport, a few cycles of ``clk`` after the
+core has sent the result. The first reads after the result can then still show
+that member locked. A mirror cycle that begins after ``COMMIT_STATUS`` shows
+the result samples the state that the commit produced, so every mirror
+register is fresh from the second refresh after the result. That is at most
+two refresh periods (80 cycles of ``cfg_clk``) after the read of
+``COMMIT_STATUS`` that saw the result.
+
 4.4 Valid settings
 ------------------
 
@@ -357,8 +371,8 @@ resource.
    commit while a commit is pending                               answered busy; the pending commit goes on
    bank write while a commit is pending                           answered busy; the bank keeps the value that is being applied
    bank read while a commit is pending                            answered ok with the held value
-   read of a mirror register during a commit                      answered ok with the state before or after the commit, never a mix of one register's bits
-   commit in a running group                                      applied at the multiframe N that the engine names (Section 5 of the specification)
+   read of a mirror register during a commit                      answered ok with one sample of the core state, taken before, during or after the commit (Section 4.3); the bits of one register come from one sample
+   commit in a running group                                      applied at the multiframe N that the engine names, which no register reports (Section 5.3 of the specification)
    commit in an idle group, or during a drop                      applied at once; the engine then hunts for a common marker
    drop while a commit waits for its multiframe                   the group goes idle and the pending settings are applied at once, result applied
    admitted member that does not lock                             result admit timeout after five markers of the group; the running group is unchanged

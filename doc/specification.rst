@@ -203,6 +203,25 @@ member's ``sts_`` outputs after the status transport. The engine registers
 each decision once, and the decision reaches all partitions through the
 command transport in the same later cycle.
 
+The words since the marker are counted in 16 bits, with the marker word as
+the first. The count saturates at 65,535, above the longest multiframe of
+65,520 words (16 frames of 4,095 words). The count of words not yet read is
+10 bits wide. A release or a prime starts it from the words since the marker,
+held at 1,023 when that figure is larger, so that a start later than the
+store allows ends in a drop and not in a wrapped count.
+
+The count takes each strobe one cycle after the strobe is registered in the
+decision register, so that no adder follows the decision. In the cycle after a
+strobe the count still includes the word that the strobe reads. A member holds
+the next word when its count less its own bit of the decision register is at
+least one, which two flags registered with the count (count above one, count
+equal to one) give without an adder. The readiness rule is therefore the
+following. A strobe is registered at an edge when, in the cycle that ends at
+that edge, the group is running, the readiness test holds at least one member,
+and every member in the test has passed its prime delay and holds the next
+word. The readiness test is the active set, or the new group while the switch
+flag is set (Section 5.3).
+
 The depths that the readiness rule rests on are given in Table 6.
 
 .. table:: Table 6. Depths of the readiness rule
@@ -217,10 +236,29 @@ The depths that the readiness rule rests on are given in Table 6.
 
 A word captured at edge c is reported at edge c+1 and counted at edge c+4.
 The earliest decision that may strobe it is registered at edge c+5, reaches
-the partition at edge c+8 and loads ``out_`` at edge c+9. Staging holds the
-word from edge c+6, so the rule c + D - B <= decision holds with two cycles
-to spare, and a strobe is issued in each cycle in which every member in the
-readiness test has a count of at least one.
+the partition at edge c+8 and loads ``out_`` at edge c+9, and the count
+takes that strobe at edge c+6. Staging holds the word from edge c+6, so the
+rule c + D - B <= decision holds with two cycles to spare.
+
+The constants of the engine are given in Table 7, with their names in the
+RTL.
+
+.. table:: Table 7. Engine constants
+
+   ===================  =========  ==================================================================================================
+   name                 value      rule
+   ===================  =========  ==================================================================================================
+   ``PRIME_DELAY``      6 cycles   from the release or prime of a member to the first strobe decision that may include it
+   ``DROP_LIMIT``       496 words  a count above it drops the group (the store's 512 words less 16 in flight)
+   ``RELEASE_LIMIT``    448 words  largest number of words since the common marker of any active member at an idle release
+   ``RELEASE_BACKLOG``  64 words   at an idle release, at least one active member has at most this many words since the common marker
+   ``SWITCH_GUARD``     32 words   N skips a marker that a member reporting the largest MFN reaches within this many words
+   ===================  =========  ==================================================================================================
+
+At an idle release a count holds at most ``RELEASE_LIMIT`` words, and the
+words that arrive during the prime delay and the status transport add at most
+6 + 4 before the first strobe, so a count stays within 458 words, below
+``DROP_LIMIT``. The bound at the switch strobe is derived in Section 5.2.
 
 5.2 Group states
 ----------------
@@ -229,21 +267,36 @@ The engine has three group states.
 
 Idle
    No group is released, after reset or after a drop. A commit takes effect
-   at once. When every active member is locked, reports the same MFN K for
-   its last good marker and has at most 448 words since that marker, the
-   engine releases all of them at K. Each count is then the member's words
-   since marker K, and the engine enters running.
+   at once. The engine releases all active members at marker K when every
+   active member is locked, reports K as the MFN of its last good marker and
+   has at most ``RELEASE_LIMIT`` words since that marker, and at least one of
+   them has at most ``RELEASE_BACKLOG`` words since it. Each count is then the
+   member's words since marker K, and the engine enters running.
 
 Running
    A common read strobe is issued in each cycle in which every member in the
-   readiness test holds the next word. A member enters the readiness test 6
-   cycles after its release (the prime delay), so that staging holds its
-   first word before the first strobe reaches it.
+   readiness test holds the next word. A member enters the readiness test
+   ``PRIME_DELAY`` cycles after its release, so that staging holds its first
+   word before the first strobe reaches it.
 
 Drop
-   When an active member loses lock, or a count would pass 496 words (the
-   store's 512 words less 16 in flight), the group is dropped. The engine
+   When an active member loses lock, a count passes ``DROP_LIMIT``, or the
+   partition of an active member reports that a release named a marker that is
+   not in its store (``sts_release_error``), the group is dropped. The engine
    stops every lane, counts the drop, and returns to idle in the next cycle.
+
+The release waits for a fresh marker to keep the backlog of the group small.
+The member that reported marker K last holds the fewest words at the release,
+and the common strobe reads its words as they arrive, so its count falls only
+in its idle input cycles. The words that it holds past the marker at the
+release therefore stay as a backlog in every store until idle input cycles
+drain it. An admitted member that leads the group by up to the design skew of
+397 words (300 ns) adds its lead to that backlog at the switch strobe, and
+with the bound it then holds at most 397 + 64 = 461 words, below
+``DROP_LIMIT``. A release at ``RELEASE_LIMIT`` words would leave it 845 words
+and drop the group. When the last member is already more than
+``RELEASE_BACKLOG`` words past marker K, the release waits for the next
+common marker.
 
 5.3 Commit in a running group
 -----------------------------
@@ -265,28 +318,57 @@ changes the frame sizes is refused. It proceeds in these steps.
    settings bus.
 4. The engine names multiframe N, the first whose marker has reached no
    active member. It is one more than the largest MFN reported by an active
-   member, or two more when a member that reported that MFN has 32 words or
-   fewer left before its next marker, since that marker could reach the
-   partition's check before the switch command does (the status and command
-   transports take S + B + 1 cycles, and the partition checks a marker one
-   cycle after capture).
+   member, or two more when a member that reported that MFN has
+   ``SWITCH_GUARD`` words or fewer left before its next marker, since that
+   marker could reach the partition's check before the switch command does
+   (the status and command transports take S + B + 1 cycles, and the
+   partition checks a marker one cycle after capture). Naming waits while an
+   active member has missed its marker, that is, while it has received more
+   words than a multiframe holds since its last good marker. Its last MFN then
+   no longer names the multiframe it is in, and N could name a marker that it
+   has already passed. The wait ends when that member reports a good marker
+   again, or with the drop that follows its loss of lock.
 5. The switch command for N goes in one cycle to every member that is in
    both the old and the new group. An admitted member already holds its new
    IDs and gets no switch, since a switch armed before it has locked could
    act at a marker of the wrong multiframe.
 6. Each admitted member is primed when its marker N has arrived, which may be
    before N is named if it leads the group: the engine sends it a release at
-   N, sets its count to its words since marker N, and lets it enter the
+   N, starts its count from its words since marker N, and lets it enter the
    readiness test after the prime delay.
 7. The strobe that reads the first word of multiframe N is the switch strobe.
-   It waits until every admitted member is primed and ready. From it on, the
+   The switch flag is set by the strobe that reads the last word of
+   multiframe N - 1 while the switch is armed, and the next strobe is the
+   switch strobe. Since marker N has reached no active member when N is
+   named, the switch is armed before that strobe. The switch strobe waits
+   until every admitted member is primed and ready. From it on, the
    readiness test, the map and ``slice_enable`` are those of the new group,
    and the map and ``slice_enable`` reach the crossbar with the words of that
    strobe. Retired members are stopped and disabled after it.
 8. The commit ends with the result applied.
 
+The map and ``slice_enable`` of the pending settings are decoded and
+registered in every cycle from the cycle after the commit is accepted, and
+the switch strobe only loads them into the map register. The switch flag is
+a register as well. Both are in place at least one cycle ahead of the switch
+strobe, so that no decode lies on the path of the strobe decision.
+
 A drop during these steps ends them. The group goes idle, and the pending
 settings are applied at once, with the result applied.
+
+The block does not report N. No register or port carries it, and nothing is
+sent toward the far end of a member. What the block provides is the rule above
+and the switch of each remaining member's expected IDs at its own marker N.
+The result applied comes only after marker N has reached every member of the
+new group, so it cannot time a change at the far end either. The far end of an
+admitted member must already send its new IDs when the commit is written,
+since its partition locks on them. The far end of a remaining member whose
+group ID or instance ID the commit changes must send the new IDs from its
+marker N on, and it must learn N by means outside the block. A commit that
+keeps the IDs of every remaining member needs nothing of the far ends. Each
+marker that arrives with IDs other than those that the partition expects is a
+bad marker and pulses ``sts_id_error`` (Section 4.2), so three in a row lose
+lock and drop the group.
 
 5.4 Commit in an idle group
 ---------------------------
@@ -295,6 +377,15 @@ A valid commit in an idle group writes every partition's settings (enable,
 IDs, frame sizes), applies the active set, the map and ``slice_enable``,
 stops every lane, and ends with the result applied. A commit with no active
 member leaves the engine idle.
+
+The engine looks for a common marker only once the commit handshake has ended.
+By then, status that a partition sent before its settings were written has
+passed the status transport, so a release never rests on a lock or marker that
+the writes have cleared. A lane is disabled, so that it loses its lock and the
+engine drops its last marker, only when the commit changes the frame sizes or
+disables it. A lane that keeps its enable and frame sizes also keeps its lock
+and last marker across new IDs, and the first release may rest on a marker
+that it checked against its old IDs.
 
 6. Top datapath
 ===============
@@ -332,10 +423,10 @@ has its own strobe. The settings writer issues one write per cycle.
 ==========
 
 The latency of the last member of a group, from its partition pins to the
-block outputs without contention, is given in Table 7, with the word captured
+block outputs without contention, is given in Table 8, with the word captured
 at edge c.
 
-.. table:: Table 7. Latency
+.. table:: Table 8. Latency
 
    =============================  ====
    step                           edge
