@@ -8,10 +8,13 @@ TOP   := caliban_dsk
 
 include flow/asap7.mk
 include tools/tools.mk
+include tools/simulation.mk
+include scripts/checks.mk
+include scripts/simulation_checks.mk
 
-.PHONY: all synth floorplan place views early check check-floorplan check-floorplan-cases clean-layout
+.PHONY: all synth floorplan place route gds views handoff early check check-floorplan check-floorplan-cases clean-layout
 
-all: place
+all: gds views handoff
 
 # ----------------------------------------------------------------------------
 # RTL file lists
@@ -49,7 +52,10 @@ $(eval $(call layout_rule,$(LANE),floorplan,$(BUILD)/$(LANE)/synth.v constraints
 $(eval $(call layout_rule,$(LANE),scan,$(BUILD)/$(LANE)/floorplan.odb))
 $(eval $(call layout_rule,$(LANE),pdn,$(BUILD)/$(LANE)/scan.odb))
 $(eval $(call layout_rule,$(LANE),place,$(BUILD)/$(LANE)/pdn.odb))
-$(eval $(call views_rule,$(LANE),$(BUILD)/$(LANE)/place.odb))
+$(eval $(call layout_rule,$(LANE),cts,$(BUILD)/$(LANE)/place.odb))
+$(eval $(call layout_rule,$(LANE),route,$(BUILD)/$(LANE)/cts.odb))
+$(eval $(call layout_rule,$(LANE),final,$(BUILD)/$(LANE)/route.odb))
+$(eval $(call views_rule,$(LANE),$(BUILD)/$(LANE)/final.odb))
 
 # ----------------------------------------------------------------------------
 # Top layout, on the partition's abstract and timing views
@@ -65,6 +71,42 @@ $(eval $(call layout_rule,$(TOP),floorplan,$(BUILD)/$(TOP)/synth.v constraints/$
 $(eval $(call layout_rule,$(TOP),scan,$(BUILD)/$(TOP)/floorplan.odb))
 $(eval $(call layout_rule,$(TOP),pdn,$(BUILD)/$(TOP)/scan.odb))
 $(eval $(call layout_rule,$(TOP),place,$(BUILD)/$(TOP)/pdn.odb))
+$(eval $(call layout_rule,$(TOP),cts,$(BUILD)/$(TOP)/place.odb))
+$(eval $(call layout_rule,$(TOP),route,$(BUILD)/$(TOP)/cts.odb))
+$(eval $(call layout_rule,$(TOP),final,$(BUILD)/$(TOP)/route.odb))
+$(eval $(call views_rule,$(TOP),$(BUILD)/$(TOP)/final.odb))
+
+# ----------------------------------------------------------------------------
+# GDS, with the cells' and the partition's layouts merged
+# ----------------------------------------------------------------------------
+
+# The SRAM model of the kit has no layout of its own.
+gds_merge = klayout -zz -rd design_def=$(1) -rd lefs="$(2)" -rd gds="$(3)" \
+    -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$(4) -rd out=$(5) -rd empty="fakeram_256x128" \
+    -r scripts/gds_merge.py
+
+$(BUILD)/$(LANE)/final.gds: $(BUILD)/$(LANE)/final.odb scripts/gds_merge.py
+	$(call gds_merge,$(BUILD)/$(LANE)/final.def,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(CELL_GDS),$(LANE),$@)
+
+$(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(LANE)/final.gds scripts/gds_merge.py
+	$(call gds_merge,$(BUILD)/$(TOP)/final.def,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_VIEWS)/$(LANE).lef,$(CELL_GDS) $(BUILD)/$(LANE)/final.gds,$(TOP),$@)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of each level
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(BUILD)/$(LANE)/final.gds $(BUILD)/$(TOP)/final.gds $(BUILD)/$(LANE)/views.odb $(BUILD)/$(TOP)/views.odb
+	for block in $(LANE) $(TOP); do \
+	    mkdir -p $(HANDOFF)/$$block; \
+	    cp $(BUILD)/$$block/final.gds $(HANDOFF)/$$block/$$block.gds; \
+	    cp $(BUILD)/$$block/final.v $(HANDOFF)/$$block/$$block.v; \
+	    cp $(BUILD)/$$block/final.spef $(HANDOFF)/$$block/$$block.spef; \
+	    cp $(BUILD)/$$block/views/$$block.lef $(BUILD)/$$block/views/$$block_*.lib $(HANDOFF)/$$block/; \
+	    cp constraints/$$block.func.sdc constraints/$$block.shift.sdc $(HANDOFF)/$$block/; \
+	done
+	ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------
 # Stage targets
@@ -72,7 +114,9 @@ $(eval $(call layout_rule,$(TOP),place,$(BUILD)/$(TOP)/pdn.odb))
 
 floorplan: $(BUILD)/$(LANE)/floorplan.odb $(BUILD)/$(TOP)/floorplan.odb
 place:     $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
-views:     $(BUILD)/$(LANE)/views.odb
+route:     $(BUILD)/$(LANE)/final.odb $(BUILD)/$(TOP)/final.odb
+gds:       $(BUILD)/$(LANE)/final.gds $(BUILD)/$(TOP)/final.gds
+views:     $(BUILD)/$(LANE)/views.odb $(BUILD)/$(TOP)/views.odb
 
 lane-%: $(BUILD)/$(LANE)/%.odb ;
 top-%:  $(BUILD)/$(TOP)/%.odb ;
@@ -166,3 +210,5 @@ flat-timing: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
 	    FLAT_REPORT=$(BUILD)/flat/timing.rpt openroad -exit scripts/flat_timing.tcl > $(BUILD)/flat/timing.log 2>&1 \
 	    || { tail -20 $(BUILD)/flat/timing.log; exit 1; }
 	grep '^flat timing' $(BUILD)/flat/timing.log
+
+include tools/equivalence.mk

@@ -18,6 +18,13 @@ name = "deskew_lane"
 lef  = "build/deskew_lane/views/deskew_lane.lef"
 lib  = { slow = "build/deskew_lane/views/deskew_lane_SS.lib", typical = "build/deskew_lane/views/deskew_lane_TT.lib", fast = "build/deskew_lane/views/deskew_lane_FF.lib" }
 
+# Scan chains are stitched and their outputs gated in the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location and their outputs gated with scan_en after synthesis"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/caliban_dsk.func.sdc"]

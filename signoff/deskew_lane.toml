@@ -7,11 +7,18 @@ design  = "designs/deskew_lane.json"
 
 [files]
 synth = "build/deskew_lane/synth.v"
-def   = "build/deskew_lane/place.def"
+def   = "build/deskew_lane/final.def"
 gds   = "build/deskew_lane/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Scan chains are stitched and their outputs gated in the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location and their outputs gated with scan_en after synthesis"
 
 [[mode]]
 name = "func"

@@ -107,11 +107,13 @@ for {set member 0} {$member < 8} {incr member} {
 place_pin_row [concat [port_bits clk] [port_bits rst_n]] M5 south [expr {$die_centre - 2.0}] [expr {$die_centre + 2.0}]
 
 # Slice outputs in slice order over the centre, with their flags and enables
-# beside them.
+# beside them, one on every M5 track. At two tracks a pin the row was 200 um
+# long and ran 45 um past the centre on each side, so that a quarter of the
+# output nets crossed the north strip's cuts beside the centre.
 set slice_pins [concat [port_bits slice_data*] [port_bits slice_valid] [port_bits slice_frame_start] \
     [port_bits slice_marker] [port_bits slice_enable*]]
-set slice_span [expr {[llength $slice_pins] * 0.096 + 2.0}]
-place_pin_row $slice_pins M5 north [expr {$die_centre - $slice_span / 2}] [expr {$die_centre + $slice_span / 2}]
+set slice_span [expr {[llength $slice_pins] * 0.048 + 2.0}]
+place_pin_row $slice_pins M5 north [expr {$die_centre - $slice_span / 2}] [expr {$die_centre + $slice_span / 2}] 1
 
 # Configuration and scan on the west edge.
 set west_pins [concat [port_bits cfg_clk] [port_bits cfg_rst_n] [port_bits cfg_in_*] [port_bits cfg_out_*] \

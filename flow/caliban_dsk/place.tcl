@@ -63,7 +63,10 @@ pad_wide_cells 6 1
 global_placement -density 0.70 -skip_io
 stitch_top_chains $lanes 20.0
 
-place_design 0.70
+# The crossbar's muxes and output registers crowd the middle of the centre,
+# where the first routed run left its only router violations at 118% of the
+# routing room. Routability-driven placement at a lower density spreads them.
+place_design 0.60 -routability_driven
 
 report_stage_timing place
 report_cell_mix place

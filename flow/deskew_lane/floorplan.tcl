@@ -12,13 +12,16 @@ read_constraints
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds the cells with scan flops, 20% for the tree, repair and
-# hold buffers, and the macros, at 62% utilization. Taps count towards it and
+# The core holds the cells with scan flops, their growth through the tree,
+# repair and hold buffers, and the macros, at 62% utilization. The growth of
+# 32% is the first routed run's (1,552 um2 of cells from 1,183 um2 after
+# synthesis with scan flops), most of it hold buffers on the scan paths, the
+# member inputs and the SRAM inputs. Taps count towards the utilization and
 # took 0.43% of the first core, so 0.5% of the core is set aside for them.
 # The height is fixed by the macro row, so the width follows from the area.
 set utilization 0.62
 set tap_share   0.005
-set growth      1.20
+set growth      1.32
 set row_height  0.27
 set core_rows   332
 set core_x      1.08

@@ -11,14 +11,14 @@ set view_dir [file join $build_dir views]
 file mkdir $view_dir
 
 read_libraries $corner
-read_db [file join $build_dir place.odb]
-set_wire_parasitics
+read_db [file join $build_dir final.odb]
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+read_spef [file join $build_dir final.spef]
 
-# The model would add the clock port's driving cell to every arc, which the
-# top's own clock tree already drives.
-set_drive 0 [get_ports clk]
+# The model would add the driving cells of the slow corner's library to
+# every arc, and the top drives these pins with its own cells.
+set_drive 0 [all_inputs]
 
 write_timing_model -library_name ${block}_$corner -cell_name $block [file join $view_dir ${block}_$corner.lib]
 

@@ -87,13 +87,13 @@ proc track_pattern {layer axis} {
 }
 
 # Places pins in the given order along a horizontal edge, from x_start to
-# x_end, on tracks of a vertical layer.
-proc place_pin_row {pins layer edge x_start x_end} {
+# x_end, on tracks of a vertical layer, at least least_tracks apart.
+proc place_pin_row {pins layer edge x_start x_end {least_tracks 2}} {
     set count [llength $pins]
     if {$count == 0} return
     lassign [track_pattern $layer x] offset pitch
     set step [expr {($x_end - $x_start) / max($count, 1)}]
-    set step [expr {max($pitch * 2, [snap_down $step $pitch])}]
+    set step [expr {max($pitch * $least_tracks, [snap_down $step $pitch])}]
     set die [[ord::get_db_block] getDieArea]
     set y [expr {$edge eq "north" ? [um [$die yMax]] : [um [$die yMin]]}]
     set x [expr {[snap_up [expr {$x_start + $step / 2 - $offset}] $pitch] + $offset}]

@@ -4,9 +4,9 @@
 
 # Timing-driven global placement, port buffers, design repair, legal
 # placement and setup repair on estimated wires. The clock stays ideal.
-proc place_design {density} {
+proc place_design {density args} {
     buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-    global_placement -timing_driven -density $density
+    global_placement -timing_driven -density $density {*}$args
 
     estimate_parasitics -placement
     repair_design

@@ -101,13 +101,23 @@ proc link_flops {net flops} {
     return $net
 }
 
-# Drives a scan output port from the end of a chain.
+# Drives a scan output port from the end of a chain through an AND with the
+# scan enable. Chains can end on data flops without reset, and the gate holds
+# the port low in functional mode instead of leaving it unknown.
 proc end_chain {net port} {
-    set term [[ord::get_db_block] findBTerm $port]
+    set block [ord::get_db_block]
+    set term [$block findBTerm $port]
     set old [$term getNet]
     $term disconnect
     if {$old ne "NULL"} { remove_dead_ties $old }
-    $term connect $net
+    regsub -all {[^A-Za-z0-9]+} $port _ name
+    set name [string trimright $name _]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] ${name}_gate]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [port_net scan_en]
+    set output [odb::dbNet_create $block ${name}_gated]
+    [$gate findITerm Y] connect $output
+    $term connect $output
 }
 
 # Cuts the scan flops, in location order, into as many chains as there are

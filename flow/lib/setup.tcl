@@ -21,6 +21,19 @@ proc read_libraries {{corner SS}} {
     }
 }
 
+# Slow and fast corners in one run, for clock tree and routing repair.
+# Sign-off and the timing views read one corner at a time.
+proc read_corner_libraries {} {
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib $::env(LIBERTY_$corner) { read_liberty -corner $corner $lib }
+        foreach lib $::env(MACRO_LIBERTY) { read_liberty -corner $corner $lib }
+        if {[info exists ::env(BLOCK_LIBERTY_$corner)]} {
+            foreach lib $::env(BLOCK_LIBERTY_$corner) { read_liberty -corner $corner $lib }
+        }
+    }
+}
+
 proc read_technology {} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) { read_lef $lef }
@@ -49,6 +62,9 @@ proc bar_cells {} {
 proc read_constraints {} {
     read_sdc [file join constraints $::block.func.sdc]
     unset_case_analysis [get_ports scan_en]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -64,8 +80,12 @@ proc load_netlist {} {
     set_wire_parasitics
 }
 
-proc load_stage {stage} {
-    read_libraries
+proc load_stage {stage {corners SS}} {
+    if {$corners eq "SS"} {
+        read_libraries
+    } else {
+        read_corner_libraries
+    }
     read_db [file join $::build_dir $stage.odb]
     bar_cells
     set_wire_parasitics
@@ -100,6 +120,7 @@ proc report_stage_timing {stage} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
         set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
         incr cells
     }

@@ -1,0 +1,26 @@
+# ============================================================================
+# final.tcl          deskew_lane timing on extracted wires and hand-off files
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/place.tcl
+source flow/lib/cts.tcl
+source flow/lib/route.tcl
+
+load_stage route {SS FF}
+set ::clock_tree_built 1
+read_constraints
+
+fill_rows
+check_supplies
+
+# The database is written before extraction, which drops the router's
+# patches.
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} [file join $build_dir final.v]
+save_stage final
+
+extract_wires [file join $build_dir final.spef]
+read_spef [file join $build_dir final.spef]
+report_stage_timing final
+report_clock_stage final

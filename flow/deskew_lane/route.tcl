@@ -1,0 +1,33 @@
+# ============================================================================
+# route.tcl          deskew_lane routing
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/place.tcl
+source flow/lib/cts.tcl
+source flow/lib/route.tcl
+
+load_stage cts {SS FF}
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal M2-M6 -clock M5-M6
+run_hook route
+pad_wide_cells 6 1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+route_globally 0.25
+repair_on_global_route 12
+report_stage_timing global_route
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+route_in_detail
+
+check_supplies
+save_stage route
