@@ -67,14 +67,20 @@ BLOCK_VIEWS_$(TOP) := BLOCK_LEFS=$(LANE_VIEWS)/$(LANE).lef \
                       BLOCK_LIBERTY_TT=$(LANE_VIEWS)/$(LANE)_TT.lib \
                       BLOCK_LIBERTY_FF=$(LANE_VIEWS)/$(LANE)_FF.lib
 
-$(eval $(call layout_rule,$(TOP),floorplan,$(BUILD)/$(TOP)/synth.v constraints/$(TOP).func.sdc $(BUILD)/$(LANE)/views.odb))
-$(eval $(call layout_rule,$(TOP),scan,$(BUILD)/$(TOP)/floorplan.odb))
-$(eval $(call layout_rule,$(TOP),pdn,$(BUILD)/$(TOP)/scan.odb))
-$(eval $(call layout_rule,$(TOP),place,$(BUILD)/$(TOP)/pdn.odb))
-$(eval $(call layout_rule,$(TOP),cts,$(BUILD)/$(TOP)/place.odb))
-$(eval $(call layout_rule,$(TOP),route,$(BUILD)/$(TOP)/cts.odb))
-$(eval $(call layout_rule,$(TOP),final,$(BUILD)/$(TOP)/route.odb))
-$(eval $(call views_rule,$(TOP),$(BUILD)/$(TOP)/final.odb))
+# Every top stage reads the partition's views, so their content counts
+# among each stage's inputs.
+LANE_VIEW_FILES := $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_TT.lib $(LANE_VIEWS)/$(LANE)_FF.lib
+
+$(LANE_VIEW_FILES): $(BUILD)/$(LANE)/views.odb ;
+
+$(eval $(call layout_rule,$(TOP),floorplan,$(BUILD)/$(TOP)/synth.v constraints/$(TOP).func.sdc $(LANE_VIEW_FILES)))
+$(eval $(call layout_rule,$(TOP),scan,$(BUILD)/$(TOP)/floorplan.odb $(LANE_VIEW_FILES)))
+$(eval $(call layout_rule,$(TOP),pdn,$(BUILD)/$(TOP)/scan.odb $(LANE_VIEW_FILES)))
+$(eval $(call layout_rule,$(TOP),place,$(BUILD)/$(TOP)/pdn.odb $(LANE_VIEW_FILES)))
+$(eval $(call layout_rule,$(TOP),cts,$(BUILD)/$(TOP)/place.odb $(LANE_VIEW_FILES)))
+$(eval $(call layout_rule,$(TOP),route,$(BUILD)/$(TOP)/cts.odb $(LANE_VIEW_FILES)))
+$(eval $(call layout_rule,$(TOP),final,$(BUILD)/$(TOP)/route.odb $(LANE_VIEW_FILES)))
+$(eval $(call views_rule,$(TOP),$(BUILD)/$(TOP)/final.odb $(LANE_VIEW_FILES)))
 
 # ----------------------------------------------------------------------------
 # GDS, with the cells' and the partition's layouts merged
@@ -200,15 +206,46 @@ check-supplies-case: $(BUILD)/$(LANE)/place.odb
 # Flat timing across the levels, on the placed netlists
 # ----------------------------------------------------------------------------
 
-flat-timing: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
+# Both routed levels linked as one, with each level's parasitics, at the slow
+# and the fast corner: setup, hold and the spread of clk latency over every
+# register of both levels against the 120 ps skew target.
+FLAT_SKEW_LIMIT := 120
+
+flat_timing = env FLAT_CORNER=$(1) FLAT_LEFS="$(KIT_LEFS_PICTURE)" FLAT_LIBERTY="$(LIBERTY_$(1)) $(MACRO_LIBERTY)" \
+    FLAT_NETLISTS="$(BUILD)/$(LANE)/final.v $(BUILD)/$(TOP)/final.v" \
+    FLAT_TOP_SPEF=$(BUILD)/$(TOP)/final.spef FLAT_LANE_SPEF=$(BUILD)/$(LANE)/final.spef \
+    FLAT_REPORT=$(BUILD)/flat/timing_$(1)$(3).rpt FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_EDIT=$(2) \
+    $(ROUTER_RUN) scripts/flat_timing.tcl > $(BUILD)/flat/timing_$(1)$(3).log 2>&1
+
+flat-timing: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(TOP)/final.odb
 	mkdir -p $(BUILD)/flat
-	env FLAT_LEFS="$(KIT_LEFS_PICTURE)" FLAT_DEF=$(BUILD)/$(LANE)/place.def FLAT_NETLIST=$(BUILD)/flat/$(LANE).v \
-	    openroad -exit scripts/flat_netlist.tcl > $(BUILD)/flat/$(LANE).log 2>&1
-	env FLAT_LEFS="$(KIT_LEFS_PICTURE) $(LANE_VIEWS)/$(LANE).lef" FLAT_DEF=$(BUILD)/$(TOP)/place.def FLAT_NETLIST=$(BUILD)/flat/$(TOP).v \
-	    openroad -exit scripts/flat_netlist.tcl > $(BUILD)/flat/$(TOP).log 2>&1
-	env FLAT_LEFS="$(KIT_LEFS_PICTURE)" FLAT_LIBERTY="$(LIBERTY_SS) $(MACRO_LIBERTY)" FLAT_NETLISTS="$(BUILD)/flat/$(LANE).v $(BUILD)/flat/$(TOP).v" \
-	    FLAT_REPORT=$(BUILD)/flat/timing.rpt openroad -exit scripts/flat_timing.tcl > $(BUILD)/flat/timing.log 2>&1 \
-	    || { tail -20 $(BUILD)/flat/timing.log; exit 1; }
-	grep '^flat timing' $(BUILD)/flat/timing.log
+	status=0; \
+	$(call flat_timing,SS,,) || status=1; \
+	grep '^flat \|^MISS\|^pass' $(BUILD)/flat/timing_SS.log || { tail -20 $(BUILD)/flat/timing_SS.log; status=1; }; \
+	$(call flat_timing,FF,,) || status=1; \
+	grep '^flat \|^MISS\|^pass' $(BUILD)/flat/timing_FF.log || { tail -20 $(BUILD)/flat/timing_FF.log; status=1; }; \
+	exit $$status
+
+# A clock uncertainty beyond the period must make the check fail.
+flat-timing-case: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(TOP)/final.odb
+	mkdir -p $(BUILD)/flat
+	if $(call flat_timing,SS,tests/cases/flat_timing_uncertainty.tcl,_case); then \
+	    echo "flat timing passed a bad input"; exit 1; \
+	elif ! grep -q '^MISS flat timing SS: setup' $(BUILD)/flat/timing_SS_case.log; then \
+	    echo "flat timing stopped without the expected miss"; tail -20 $(BUILD)/flat/timing_SS_case.log; exit 1; \
+	else \
+	    grep '^MISS' $(BUILD)/flat/timing_SS_case.log; echo "tests/cases/flat_timing_uncertainty.tcl: failed as it must"; \
+	fi
+
+# Router violations and final slack of each level, against the pending list
+check-flow-results: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(TOP)/final.odb
+	scripts/check_flow_results.sh $(BUILD) signoff/pending $(LANE) $(TOP)
+
+check-flow-results-case:
+	if scripts/check_flow_results.sh tests/cases/flow_results_bad tests/cases/flow_results_bad/pending $(LANE); then \
+	    echo "flow results check passed a bad input"; exit 1; \
+	else \
+	    echo "tests/cases/flow_results_bad: failed as it must"; \
+	fi
 
 include tools/equivalence.mk

@@ -23,7 +23,9 @@ set_drive 0 [all_inputs]
 write_timing_model -library_name ${block}_$corner -cell_name $block [file join $view_dir ${block}_$corner.lib]
 
 if {$corner eq "SS"} {
-    write_abstract_lef [file join $view_dir $block.lef]
+    # Shapes are not grown into one another, so that the gaps between pins
+    # stay open to the wires that reach them.
+    write_abstract_lef -bloat_factor 0 [file join $view_dir $block.lef]
     write_verilog [file join $view_dir $block.v]
     save_stage views
 }

@@ -23,7 +23,10 @@ set_drive 0 [all_inputs]
 write_timing_model -library_name ${block}_$corner -cell_name $block [file join $view_dir ${block}_$corner.lib]
 
 if {$corner eq "SS"} {
-    write_abstract_lef [file join $view_dir $block.lef]
+    # Shapes are not grown into one another: merged, they closed the gaps
+    # between the M5 pins at the edge, and the top's wires into the pins
+    # then broke spacing to the obstruction.
+    write_abstract_lef -bloat_factor 0 [file join $view_dir $block.lef]
     write_verilog [file join $view_dir $block.v]
     save_stage views
 }
