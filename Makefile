@@ -79,7 +79,8 @@ $(eval $(call layout_rule,$(TOP),pdn,$(BUILD)/$(TOP)/scan.odb $(LANE_VIEW_FILES)
 $(eval $(call layout_rule,$(TOP),place,$(BUILD)/$(TOP)/pdn.odb $(LANE_VIEW_FILES)))
 $(eval $(call layout_rule,$(TOP),cts,$(BUILD)/$(TOP)/place.odb $(LANE_VIEW_FILES)))
 $(eval $(call layout_rule,$(TOP),route,$(BUILD)/$(TOP)/cts.odb $(LANE_VIEW_FILES)))
-$(eval $(call layout_rule,$(TOP),final,$(BUILD)/$(TOP)/route.odb $(LANE_VIEW_FILES)))
+$(eval $(call layout_rule,$(TOP),eco,$(BUILD)/$(TOP)/route.odb $(LANE_VIEW_FILES)))
+$(eval $(call layout_rule,$(TOP),final,$(BUILD)/$(TOP)/eco.odb $(LANE_VIEW_FILES)))
 $(eval $(call views_rule,$(TOP),$(BUILD)/$(TOP)/final.odb $(LANE_VIEW_FILES)))
 
 # ----------------------------------------------------------------------------
@@ -96,6 +97,15 @@ $(BUILD)/$(LANE)/final.gds: $(BUILD)/$(LANE)/final.odb scripts/gds_merge.py
 
 $(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(LANE)/final.gds scripts/gds_merge.py
 	$(call gds_merge,$(BUILD)/$(TOP)/final.def,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_VIEWS)/$(LANE).lef,$(CELL_GDS) $(BUILD)/$(LANE)/final.gds,$(TOP),$@)
+
+# ----------------------------------------------------------------------------
+# Bump feed points of the top for the IR-drop run
+# ----------------------------------------------------------------------------
+
+# The file is committed, since sign-off reads it; this rule writes it again
+# from the top's M9 straps whenever the outline moves them.
+power-sources: $(BUILD)/$(TOP)/final.odb
+	python3 scripts/power_sources.py $(BUILD)/$(TOP)/final.def signoff/$(TOP).power.toml
 
 # ----------------------------------------------------------------------------
 # Hand-off views of each level

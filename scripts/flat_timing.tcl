@@ -26,7 +26,10 @@ link_design caliban_dsk
 # ----------------------------------------------------------------------------
 
 read_spef $::env(FLAT_TOP_SPEF)
-set lanes [get_cells -filter "ref_name == deskew_lane" *]
+set lanes {}
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "deskew_lane"} { lappend lanes $cell }
+}
 if {[llength $lanes] != 8} { error "flat timing: expected 8 partitions, found [llength $lanes]" }
 foreach lane $lanes {
     read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)

@@ -8,7 +8,7 @@ source flow/lib/place.tcl
 source flow/lib/cts.tcl
 source flow/lib/route.tcl
 
-load_stage route {SS FF}
+load_stage eco {SS FF}
 set ::clock_tree_built 1
 read_constraints
 

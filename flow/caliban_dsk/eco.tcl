@@ -1,0 +1,42 @@
+# ============================================================================
+# eco.tcl            caliban_dsk timing repair on the routed database
+# ============================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/place.tcl
+source flow/lib/cts.tcl
+source flow/lib/route.tcl
+
+load_stage route {SS FF}
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal M2-M7 -clock M6-M7
+pad_wide_cells 6 1
+run_hook eco
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted routes
+# ----------------------------------------------------------------------------
+
+# The last misses after routing are on paths that only the routed wires
+# show, so the repair reads the extracted parasitics of the routed database.
+set eco_spef [file join $build_dir eco_input.spef]
+extract_wires $eco_spef
+read_spef $eco_spef
+report_stage_timing eco_before
+
+# ----------------------------------------------------------------------------
+# Repair and incremental routing
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_remap
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+global_route -end_incremental
+route_in_detail
+
+check_supplies
+save_stage eco
