@@ -66,6 +66,7 @@ module pointer_engine #(
   logic [7:0][9:0]        count;
   logic [7:0]             count_many;
   logic [7:0]             count_one;
+  logic [7:0]             count_over;
   logic [7:0]             holds_word;
   logic [7:0]             ready;
   logic [7:0][2:0]        prime_timer;
@@ -128,16 +129,19 @@ module pointer_engine #(
       count      <= '0;
       count_many <= '0;
       count_one  <= '0;
+      count_over <= '0;
     end else begin
       for (int m = 0; m < 8; m++) begin
         if (start_count[m]) begin
           count[m]      <= since_count[m];
           count_many[m] <= since_next[m] > 16'd1;
           count_one[m]  <= since_next[m] == 16'd1;
+          count_over[m] <= since_count[m] > 10'(DROP_LIMIT);
         end else begin
           count[m]      <= count_next[m];
           count_many[m] <= count_next[m] > 10'd1;
           count_one[m]  <= count_next[m] == 10'd1;
+          count_over[m] <= count_next[m] > 10'(DROP_LIMIT);
         end
       end
     end
@@ -263,11 +267,13 @@ module pointer_engine #(
 
   assign release_group = (group_state == GROUP_IDLE) & common_marker & fresh_marker & (step == STEP_WAIT);
 
-  // Loss of lock, a count past the store, or a release that missed
+  // Loss of lock, a count past the store, or a release that missed. The
+  // count's drop test is registered with the count, which keeps the
+  // comparator off the path from the count to the commands.
   always_comb begin
     drop = 1'b0;
     for (int m = 0; m < 8; m++) begin
-      if (active[m] & ((ready[m] & !lock[m]) | (count[m] > 10'(DROP_LIMIT)) | sts_release_error[m])) begin
+      if (active[m] & ((ready[m] & !lock[m]) | count_over[m] | sts_release_error[m])) begin
         drop = 1'b1;
       end
     end
