@@ -198,12 +198,12 @@ clean-layout:
 
 KIT_LEFS_PICTURE := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-pictures: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
+pictures: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(TOP)/final.odb
 	mkdir -p runs/pictures
-	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS_PICTURE)" PICTURE_DEF=$(BUILD)/$(LANE)/place.def \
-	    PICTURE_PNG=runs/pictures/$(LANE)_place.png PICTURE_WIDTH=500 openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture_$(LANE).log 2>&1
-	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS_PICTURE) $(LANE_VIEWS)/$(LANE).lef" PICTURE_DEF=$(BUILD)/$(TOP)/place.def \
-	    PICTURE_PNG=runs/pictures/$(TOP)_place.png PICTURE_WIDTH=1000 openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture_$(TOP).log 2>&1
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS_PICTURE)" PICTURE_DEF=$(BUILD)/$(LANE)/final.def \
+	    PICTURE_PNG=runs/pictures/$(LANE)_final.png PICTURE_WIDTH=500 openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture_$(LANE).log 2>&1
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS_PICTURE) $(LANE_VIEWS)/$(LANE).lef" PICTURE_DEF=$(BUILD)/$(TOP)/final.def \
+	    PICTURE_PNG=runs/pictures/$(TOP)_final.png PICTURE_WIDTH=1000 openroad -exit scripts/layout_picture.tcl > $(BUILD)/picture_$(TOP).log 2>&1
 
 # The supply check of the flow, on a bad input
 check-supplies-case: $(BUILD)/$(LANE)/place.odb

@@ -75,3 +75,41 @@ set_input_delay  {*}$cfg_tester -max 4000.0 $cfg_inputs
 set_input_delay  {*}$cfg_tester -min    0.0 $cfg_inputs
 set_output_delay {*}$cfg_tester -max 4000.0 $cfg_outputs
 set_output_delay {*}$cfg_tester -min    0.0 $cfg_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and cfg_clk
+# ----------------------------------------------------------------------------
+
+# The two clocks stay unrelated in shift mode, and no chain crosses between
+# them. The crossings keep the functional mode's structure, bounded by one
+# shift period, and hold has no meaning on them.
+set sync_stages   [get_pins -hierarchical {*_sync.stage1*/D}]
+set held_settings [get_cells {u_config.u_bank.g_member* u_config.u_bank.group_id* u_config.u_bank.frame_words*
+    u_config.u_bank.member_enable* u_config.u_bank.multiframe_frames*}]
+set held_result   [get_pins -hierarchical {u_config.u_commit.held_result*/D}]
+set held_status   [get_cells {u_status_hold.hold*}]
+
+# Levels into the synchronizers.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks cfg_clk] -to $sync_stages
+# Levels into the synchronizers (as above).
+set_false_path -hold -from [get_clocks cfg_clk] -to $sync_stages
+# Levels into the synchronizers (as above).
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to $sync_stages
+# Levels into the synchronizers (as above).
+set_false_path -hold -from [get_clocks clk] -to $sync_stages
+
+# Held settings bank into the core.
+set_max_delay $shift_period -ignore_clock_latency -from $held_settings -to [get_clocks clk]
+# Held settings bank (as above).
+set_false_path -hold -from $held_settings -to [get_clocks clk]
+
+# Held commit result into the configuration side.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to $held_result
+# Held commit result (as above).
+set_false_path -hold -from [get_clocks clk] -to $held_result
+
+# Held status into the mirror.
+set_max_delay $shift_period -ignore_clock_latency -from $held_status -to [get_clocks cfg_clk]
+# Held status (as above).
+set_false_path -hold -from $held_status -to [get_clocks cfg_clk]
+

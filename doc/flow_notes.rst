@@ -23,17 +23,22 @@ kit's Liberty gives them.
 The partition's height is set by the macro row: 84 um of SRAM, 332 rows of
 0.27 um (89.64 um) of core and a die of 91.008 um, a whole number of M6
 tracks. Its width follows from the area. The core holds the synthesized
-cells with every flop counted at its scan twin, 20% more for the clock tree,
-repair and the hold buffers in front of the SRAM inputs, and the four macros,
-at 62% utilization:
+cells with every flop counted at its scan twin, their growth through the
+clock tree, repair and hold buffers, and the four macros, at 62%
+utilization:
 
-    core width = (1.2 x scan cell area + macro area) / (0.62 - 0.005) / 89.64 um
+    core width = (1.32 x scan cell area + macro area) / (0.62 - 0.005) / 89.64 um
 
+The first outline took a growth of 1.20. The first routed run grew the cells
+from 1,183.3 um2 to 1,552.1 um2 (1.31), most of it hold buffers on the scan
+paths, the member inputs and the SRAM inputs, and read 63.0% utilization, so
+the outline was corrected once to a growth of 1.32 (design review DR-9).
 Taps count towards the utilization and took 0.43% of the first core, so
-0.5% of the core is set aside for them. The width is rounded up to 0.432 um, a common multiple of the site width and
-the M5 pitch. Table 1 gives the figures of the first synthesis of the RTL.
+0.5% of the core is set aside for them. The width is rounded up to 0.432 um,
+a common multiple of the site width and the M5 pitch. Table 1 gives the
+figures of synthesis and of the corrected outline.
 
-.. table:: Table 1. Partition outline from synthesis
+.. table:: Table 1. Partition outline
 
    ==========================  ===================
    quantity                    value
@@ -41,12 +46,12 @@ the M5 pitch. Table 1 gives the figures of the first synthesis of the RTL.
    cells, synthesized          5,695
    cell area with scan flops   1,183.3 um2
    macro area, 4 x 16.72 x 84  5,617.9 um2
-   core                        127.872 x 89.640 um
-   die                         130.032 x 91.008 um
+   core                        130.464 x 89.640 um
+   die                         132.624 x 91.008 um
    ==========================  ===================
 
 The partition came out at a fifth of the planned cell count, so its outline
-is 130 um wide instead of the planned 180 um. The macros fill 49% of the
+is 133 um wide instead of the planned 180 um. The macros fill 49% of the
 core, which leaves the datapaths 29.4 um wide.
 
 1.2 Macros and pins
@@ -130,8 +135,8 @@ partitions' M4, M5 and M6 tracks coincide with the top's.
    channels                   10.8 um
    west and east margins      4.32 um
    centre                     110.16 um
-   width                      1,223.856 um
-   long side over short side  8.04
+   width                      1,244.592 um
+   long side over short side  8.17
    =========================  =======================
 
 The north strip carries, at its widest cut next to the centre, four 259-bit
@@ -150,7 +155,10 @@ eight times the short side.
 Each member's pins lie on the south edge straight under the partition pins
 that they feed, so the south strip holds only vertical wires and port
 buffers. The slice outputs and their flags and enables lie in slice order on
-the north edge, centred on the die, on every second M5 track (198 um).
+the north edge, centred on the die, on every M5 track (99 um), inside the
+centre's width. On every second track the row was 198 um long, ran 45 um
+past the centre on each side, and a quarter of the output nets then crossed
+the north strip's cuts beside the centre.
 ``clk`` and ``rst_n`` are at the middle of the south edge, and the
 configuration ring, the scan ports, ``scan_en`` and ``test_mode`` are on the
 west edge on M4.
@@ -245,3 +253,61 @@ The top's ``clk`` flops are dealt in turn, column by column from the east, to
 the chains that reach that far. In functional mode the scan inputs are held
 low and nothing outside reads the scan outputs, so these keep a token
 50 ps there. In shift mode every port has 4 ns each way.
+
+7. Clock trees
+==============
+
+Both levels build their trees with LVT buffers (BUFx4 to BUFx12) after
+placement, with the slow and the fast corner loaded, and the constraints
+are read again once the tree exists, so that the port budgets count from the
+mean clock arrival. Trunk wires are estimated on M5 in the partition and on
+M6 at the top, the layers that they are routed on.
+
+The SRAMs' clock pins are taken off the net before the partition's tree is
+built. Each SRAM then gets a BUFx8 of its own beside its clock pin, driven
+from the nearest tree buffer three levels below the root. The SRAM's clock
+pin loads like forty flops, and on a leaf net it arrived 45 ps after the
+registers that feed it, which its 50 ps hold time turned into a miss on
+every input.
+
+The router keeps to the clock layers only those clock nets that reach no
+clock pin of a register, clock gate or block. A tree net that drives both
+tree buffers and such pins is therefore split: its pins move behind a
+buffer of their own, and the tree net above drives buffers alone. At the
+top the partition's clock pin is taken as a leaf of the top's tree, whose
+net is short.
+
+8. Routing, ECO and GDS
+=======================
+
+Signals are routed on M2 to M6 in the partition and M2 to M7 at the top,
+clock trunks on M5 and M6 and on M6 and M7. Timing is repaired once on
+global-route parasitics, without design repair: on the top's routes that
+step buffered every net over the partitions for sharper edges, which no
+limit asks for, and doubled the cell count. The top is placed
+routability-driven at a density of 0.60, which spreads the crossbar that
+crowded the middle of the centre.
+
+The partition's abstract is written without growing its shapes into one
+another. Grown, they closed the gaps between the M5 pins at the edge, and
+the top's wires into the pins broke spacing to the obstruction (74 router
+violations).
+
+The top's last setup misses show only on routed wires. An ECO stage
+extracts the routed top, repairs setup and hold on those parasitics with a
+hold margin of 20 ps, and routes the changed nets incrementally. Fill and
+decap cells of both flavours are placed after routing, and each level's GDS
+is merged from the routed DEF and the kit's cell layouts, the partition's
+layout included at the top. The SRAM has no layout in the kit.
+
+9. Power sources
+================
+
+The partition is fed over its M6 supply pins, where the top's M7 straps
+cross them. The top is fed at M9 from bumps of 16 um on a 50.4 um grid for
+each rail, VSS offset from VDD by half a pitch in both directions, each bump
+over the rail's nearest M9 strap and feeding it at points 4 um apart.
+``scripts/power_sources.py`` writes these points into
+``signoff/caliban_dsk.power.toml`` from the top's final DEF (``make
+power-sources``). Each SRAM counts with 3.5 mW, and each partition with its
+own sign-off run's power.

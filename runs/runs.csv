@@ -8,3 +8,12 @@ top_place_2,caliban_dsk,place,-38.4,-2687.4,37.8,0.0,0,,7242.1,53488,,30,referen
 top_place_3,caliban_dsk,place,9.3,0.0,37.8,0.0,0,,7479.2,55807,,30,reference MFN registered
 top_place_4,caliban_dsk,place,13.9,0.0,37.8,0.0,0,,7215.6,53465,55.0,30,readiness cleared at retirement; outline 1223.856 x 152.256 um
 flat_place_1,caliban_dsk+deskew_lane,place (flat),55.3,0.0,14.5,0.0,,,,,,18,both placed netlists linked; no wire parasitics; ideal clock
+lane_route_1,deskew_lane,final,111.5,0.0,0.9,0.0,0,0,1552.1,9897,63.0,90,first routed run; outline 130.032 x 91.008 um; sign-off setup +118.1 ps hold +0.5 ps
+lane_route_2,deskew_lane,final,116.6,0.0,7.1,0.0,0,0,1503.3,9541,61.3,15,outline from the routed growth of 1.32: 132.624 x 91.008 um; hold margin 12 ps
+lane_route_3,deskew_lane,final,116.6,0.0,6.2,0.0,0,0,1507.4,9472,61.3,14,padding in every placing stage; split leaf clock nets; scan outputs gated; SIGNOFF PASS setup +122.8 ps hold +5.4 ps
+top_route_1,caliban_dsk,final,,,,,2281,53414,11772.0,99560,,1440,design repair on global routes buffered 53920 nets over the partitions; extraction refused the shorts
+top_route_2,caliban_dsk,final,,,,,2000,85,9132.1,65278,,360,no design repair on global routes; slice pins on every M5 track; 85 violations at the crossbar; extraction refused 2 shorts
+top_route_3,caliban_dsk,final,-16.3,-160.6,7.4,0.0,379,74,8920.6,66077,,360,routability-driven placement at 0.60; 74 spacing violations at partition pins
+top_route_4,caliban_dsk,final,23.9,0.0,6.0,0.0,1304,0,8624.0,63497,,300,partition abstract without grown shapes; 0 router violations
+top_route_5,caliban_dsk,final,-4.2,-9.6,4.0,0.0,251,0,9064.5,66987,,400,drop test registered in the engine RTL; output paths of the crossbar miss by 4.2 ps
+top_eco_1,caliban_dsk,final,5.7,0.0,8.3,0.0,,0,9266.5,69433,,120,timing ECO on the routed database from -3.9 ps; sign-off hold -8.4 ps at member inputs (FF) and shift-mode crossings

@@ -5,6 +5,9 @@
 include = ["signoff/caliban_dsk.limits.toml", "signoff/caliban_dsk.power.toml"]
 design  = "design.json"
 
+# The top's rule check of the router's wires ran past the standard time-out
+patience = 3
+
 [files]
 synth = "build/caliban_dsk/synth.v"
 def   = "build/caliban_dsk/final.def"
@@ -22,7 +25,7 @@ lib  = { slow = "build/deskew_lane/views/deskew_lane_SS.lib", typical = "build/d
 # Scan chains are stitched and their outputs gated in the layout flow
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "g_lane*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location and their outputs gated with scan_en after synthesis"
 

@@ -24,9 +24,12 @@ pad_wide_cells 6 1
 # insertion delay from their timing models.
 set_wire_rc -clock -layer M6
 
+# The skew is bounded at 25 ps: unbounded, the tree spent skew on timing and
+# left 172 of the 2,067 slice output registers more than 5% of the period
+# from the mean clock arrival, against the port budgets.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels
+    -sink_clustering_enable -balance_levels -max_skew 25
 set_propagated_clock [all_clocks]
 
 separate_leaf_loads BUFx4_ASAP7_75t_L

@@ -32,7 +32,9 @@ report_stage_timing eco_before
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_remap
-repair_timing -hold -hold_margin 6
+# Sign-off read hold at the member inputs 17 ps below this stage's own
+# figure on the first ECO run, so the margin is 20 ps.
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -21,11 +21,14 @@ set lane_master [[lindex $lanes 0] getMaster]
 set lane_width  [um [$lane_master getWidth]]
 set lane_height [um [$lane_master getHeight]]
 
+# The north strip carries 1,715 nets at its widest cut beside the centre
+# (the routed run of the 56 um strip), at 36.5 tracks of M4 and M6 per um,
+# so 70% of its tracks takes 67.2 um.
 set edge_margin  4.32
 set channel      10.8
 set centre_width 110.16
 set south_strip  5.184
-set north_strip  56.064
+set north_strip  67.2
 set core_x       1.08
 set core_y       0.81
 set row_height   0.27

@@ -79,13 +79,18 @@ draw_straps M7 {{VSS 1} {VDD 3}} 0 80 $die_box M6 VIA67
 # M8 and M9 mesh, the block's supply pins on M9
 # ----------------------------------------------------------------------------
 
-# M8 straps of 0.4 um, a pair every 10.08 um; M9 straps of 0.4 um, a pair
-# every 20.16 um. Cuts between M8 and M9 stand 0.114 um apart.
-draw_straps M8 {{VSS 0} {VDD 63}} 0 126 $die_box M7 VIA78 0.4 {-0.12 0 0.12}
+# M8 straps of 1.6 um, a pair every 10.08 um; M9 straps of 1.6 um, a pair
+# every 20.16 um. At 0.4 um the first routed top dropped 4.5% on VDD against
+# the top's 2%, with each bump's current spread along thin M9 (0.4 ohm a
+# square). Cuts onto the one-track M7 straps stand 0.12 um apart across the
+# M8 strap, and those between M8 and M9 0.228 um apart in both directions.
+set strap_cuts {}
+for {set step -6} {$step <= 6} {incr step} { lappend strap_cuts [expr {0.12 * $step}] }
+draw_straps M8 {{VSS 0} {VDD 63}} 0 126 $die_box M7 VIA78 1.6 $strap_cuts
 set mesh_cuts {}
-foreach across {-0.114 0 0.114} {
-    foreach along {-0.114 0 0.114} { lappend mesh_cuts [list $across $along] }
+for {set across -3} {$across <= 3} {incr across} {
+    for {set along -3} {$along <= 3} {incr along} { lappend mesh_cuts [list [expr {0.228 * $across}] [expr {0.228 * $along}]] }
 }
-draw_straps M9 {{VSS 0} {VDD 126}} 0 252 $die_box M8 VIA89 0.4 $mesh_cuts 1
+draw_straps M9 {{VSS 0} {VDD 126}} 0 252 $die_box M8 VIA89 1.6 $mesh_cuts 1
 
 save_stage pdn

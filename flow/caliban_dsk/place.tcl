@@ -63,6 +63,18 @@ pad_wide_cells 6 1
 global_placement -density 0.70 -skip_io
 stitch_top_chains $lanes 20.0
 
+# Port buffering leaves out the scan inputs and cfg_rst_n, and each scan
+# input runs the length of the block to its chain's first flop. Each gets a
+# buffer at its pin, so that design repair can drive the wire beyond it.
+foreach port [concat [port_bits scan_in*] [port_bits cfg_rst_n]] {
+    set term [[ord::get_db_block] findBTerm $port]
+    lassign [$term getFirstPinLocation] found x y
+    regsub -all {[^A-Za-z0-9]+} $port _ name
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name input_[string trimright $name _] -net_name input_[string trimright $name _] \
+        -location [list [um $x] [um $y]]
+}
+
 # The crossbar's muxes and output registers crowd the middle of the centre,
 # where the first routed run left its only router violations at 118% of the
 # routing room. Routability-driven placement at a lower density spreads them.

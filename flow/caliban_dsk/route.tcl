@@ -20,7 +20,7 @@ pad_wide_cells 6 1
 # ----------------------------------------------------------------------------
 
 route_globally 0.25
-repair_on_global_route 6
+repair_on_global_route 12
 report_stage_timing global_route
 
 # ----------------------------------------------------------------------------

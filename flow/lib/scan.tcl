@@ -197,12 +197,16 @@ proc stitch_top_chains {lanes column_width} {
             set lane [lindex $lanes $chain]
             set west_of [lindex [$lane getLocation] 0]
             set count [llength [lsearch -all [lmap term [[$lane getMaster] getMTerms] {$term getName}] {scan_in*}]]
+            # The RTL joins the partition's chains already; a pin that is on
+            # the chain's net stays as it is.
             for {set index 0} {$index < $count} {incr index} {
                 set input [$lane findITerm "scan_in\[$index\]"]
                 set old [$input getNet]
-                $input disconnect
-                if {$old ne "NULL"} { remove_dead_ties $old }
-                $input connect $net
+                if {$old eq "NULL" || [$old getId] != [$net getId]} {
+                    $input disconnect
+                    if {$old ne "NULL"} { remove_dead_ties $old }
+                    $input connect $net
+                }
                 set output [$lane findITerm "scan_out\[$index\]"]
                 set net [$output getNet]
                 if {$net eq "NULL"} {

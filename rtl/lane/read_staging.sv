@@ -254,8 +254,19 @@ module read_staging
   // Checks
   // --------------------------------------------------------------------------
 
+  // The check waits for the first reset. Registers can start at any value,
+  // and the reset takes several cycles to reach the partition, so before it
+  // arrives a strobe can meet an empty staging entry.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n & pop) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen & reset_n & pop) begin
       staging_holds_word: assert (staged);
     end
   end

@@ -149,6 +149,7 @@ module caliban_dsk
     logic                 lane_set_strobe;
     logic [2:0]           lane_set_address;
     logic [15:0]          lane_set_data;
+    logic [3:0]           lane_scan_out;
 
     deskew_lane u_lane (
       .clk               (clk),
@@ -176,8 +177,8 @@ module caliban_dsk
       .set_data          (lane_set_data),
       .scan_en           (scan_en),
       .test_mode         (test_mode),
-      .scan_in           (4'd0),
-      .scan_out          ()
+      .scan_in           ({lane_scan_out[2:0], scan_in[m]}),
+      .scan_out          (lane_scan_out)
     );
 
     // Words toward the crossbar, the second stage at the centre
@@ -398,7 +399,10 @@ module caliban_dsk
   // Scan
   // ==========================================================================
 
-  // Chains are stitched after placement, so the RTL leaves them open
+  // The partition's four chains are joined here in the order that the flow
+  // stitches them, so that the partition's scan pins compare equal with the
+  // layout. The top's own flops are stitched after placement, so the RTL
+  // leaves the scan outputs open.
   assign scan_out = '0;
 
 endmodule
