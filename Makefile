@@ -170,6 +170,24 @@ check-floorplan-cases: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
 	done
 
 # ----------------------------------------------------------------------------
+# Sign-off of every level, and the project's own checks
+# ----------------------------------------------------------------------------
+
+# Rebuilds both levels to GDS, the top's ECO included, signs off the
+# partition and then the top, and runs every own check. All of it runs even
+# when a part fails, and the last line counts the failures.
+OWN_CHECKS := check-rules check-targets flat-timing check-scan check-reset-x equivalence check-flow-results
+
+.PHONY: signoff
+signoff: gds views handoff power-sources
+	failed=""; \
+	signoff run signoff/$(LANE).toml -j $(THREADS) || failed="$$failed signoff-$(LANE)"; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed signoff-$(TOP)"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	echo "signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -221,11 +239,13 @@ check-supplies-case: $(BUILD)/$(LANE)/place.odb
 # register of both levels against the 120 ps skew target.
 FLAT_SKEW_LIMIT := 120
 
-flat_timing = env FLAT_CORNER=$(1) FLAT_LEFS="$(KIT_LEFS_PICTURE)" FLAT_LIBERTY="$(LIBERTY_$(1)) $(MACRO_LIBERTY)" \
+# It runs in OpenSTA, which keeps the partition instances that read_spef
+# -path needs; the router flattens the hierarchy when it links.
+flat_timing = env FLAT_CORNER=$(1) FLAT_LIBERTY="$(LIBERTY_$(1)) $(MACRO_LIBERTY)" \
     FLAT_NETLISTS="$(BUILD)/$(LANE)/final.v $(BUILD)/$(TOP)/final.v" \
     FLAT_TOP_SPEF=$(BUILD)/$(TOP)/final.spef FLAT_LANE_SPEF=$(BUILD)/$(LANE)/final.spef \
     FLAT_REPORT=$(BUILD)/flat/timing_$(1)$(3).rpt FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_EDIT=$(2) \
-    $(ROUTER_RUN) scripts/flat_timing.tcl > $(BUILD)/flat/timing_$(1)$(3).log 2>&1
+    sta -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/flat/timing_$(1)$(3).log 2>&1
 
 flat-timing: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(TOP)/final.odb
 	mkdir -p $(BUILD)/flat

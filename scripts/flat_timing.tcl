@@ -2,7 +2,7 @@
 # flat_timing.tcl      Timing and skew of both levels linked as one
 # ============================================================================
 
-# Inputs by environment: FLAT_CORNER, FLAT_LEFS, FLAT_LIBERTY, FLAT_NETLISTS,
+# Inputs by environment: FLAT_CORNER, FLAT_LIBERTY, FLAT_NETLISTS,
 # FLAT_TOP_SPEF, FLAT_LANE_SPEF, FLAT_REPORT, FLAT_SKEW_LIMIT (ps), and
 # FLAT_EDIT, a bad case sourced after the constraints. One corner a run.
 # Each partition instance is linked to the partition's own routed netlist
@@ -10,9 +10,6 @@
 # across the partition pins run from register to register with both levels'
 # wires and clock trees.
 
-foreach lef $::env(FLAT_LEFS) {
-    read_lef $lef
-}
 foreach lib $::env(FLAT_LIBERTY) {
     read_liberty $lib
 }
