@@ -28,9 +28,9 @@ equivalence: equivalence-deskew_lane equivalence-caliban_dsk
 # ----------------------------------------------------------------------------
 
 # The reference is the RTL read as written, with the partition as a black box
-# at the top. The scan outputs leave both designs, and the copy of the
-# netlist ties the partitions' scan inputs low as the RTL does, so the chains
-# are not compared. eqcheck refuses paths through a symbolic link and inputs
+# at the top. The scan outputs leave both designs. The RTL joins the
+# partitions' chains as the layout does, so the partitions' scan pins are
+# compared as they stand; the top's own chains are not. eqcheck refuses paths through a symbolic link and inputs
 # in its own folder, so it runs in the physical folder with its inputs in in/.
 
 # $(1) target, $(2) block, $(3) netlist, $(4) work folder, $(5) netlist edit,
@@ -45,7 +45,7 @@ $(1): $(3) $(BUILD)/$(2)/synth.v $(BUILD)/$(2)/files.f
 	    || { tail -20 $(4)/reference.log; exit 1; }
 	cp -rL $(BUILD)/$(2)/stages $(4)/in/stages
 	tclsh $(EQUIVALENCE_SCRIPTS)/netlist_copy.tcl -top $(2) -boxes $(4)/in/reference.v.boxes \
-	    -remove scan_out -tie scan_in $(if $(5),-edit $(5)) $(3) $(4)/in/netlist.v
+	    -remove scan_out $(if $(5),-edit $(5)) $(3) $(4)/in/netlist.v
 	tclsh $(EQUIVALENCE_SCRIPTS)/write_job.tcl -top $(2) -libraries "$$(LIBERTY_SS) $$(MACRO_LIBERTY)" \
 	    -clocks "$(EQUIVALENCE_CLOCKS_$(2))" -constants "$(EQUIVALENCE_CONSTANTS)" \
 	    -threads $(EQUIVALENCE_THREADS) -wall $(EQUIVALENCE_WALL) -memory $(EQUIVALENCE_MEMORY) $(4)/job.yaml
