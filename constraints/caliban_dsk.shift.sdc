@@ -113,3 +113,18 @@ set_max_delay $shift_period -ignore_clock_latency -from $held_status -to [get_cl
 # Held status (as above).
 set_false_path -hold -from $held_status -to [get_clocks cfg_clk]
 
+
+# Test mode bypasses the synchronizers, so the handshake levels and core
+# ready reach the other domain's registers directly. Shift moves only the
+# chains, which never cross, so these paths keep a bound and no hold check.
+set clk_levels [get_cells {u_engine.commit_ack* u_status_hold.status_ack* core_ready*}]
+set cfg_levels [get_cells {u_config.u_commit.request* u_config.u_mirror.status_request*}]
+
+# Levels from clk into cfg_clk through the bypass.
+set_max_delay $shift_period -ignore_clock_latency -from $clk_levels -to [get_clocks cfg_clk]
+# Levels from clk (as above).
+set_false_path -hold -from $clk_levels -to [get_clocks cfg_clk]
+# Levels from cfg_clk into clk through the bypass.
+set_max_delay $shift_period -ignore_clock_latency -from $cfg_levels -to [get_clocks clk]
+# Levels from cfg_clk (as above).
+set_false_path -hold -from $cfg_levels -to [get_clocks clk]

@@ -16,9 +16,12 @@ through a concrete case, and the plan was fixed before the RTL was written.
 A later review of the plan added the cases of Section 2. The tests named are
 runs of the top-level testbench (``+test=NAME``), the protocol models
 (``make model``) and the project's own layout scripts. Every testbench run
-named here passes on the RTL, the two protocol models pass, and the layout scripts
-for DR-8 and DR-10 have not run on a routed database, so those entries are
-open (the sign-off pending list gives their figures).
+named here passes on the RTL, and the two protocol models pass. On the routed
+databases of the RTL freeze the north strip's cuts beside the centre carry
+54% and 52% of the M4 and M6 tracks (DR-8), the routed partition reads 61.3%
+utilization after the outline was corrected once from the first routed run
+(DR-9), and the rule report traces all 285 reserved M6 tracks from the west
+edge to the east edge with none blocked (DR-10).
 
 Table 1 gives each finding, its severity, the fix and what covers it.
 
@@ -74,7 +77,7 @@ Table 2 gives the cases of the later review that held for the plan.
    LR-3  a configuration reset alone clears the bank while the core is  the held bank and the handshake are kept through a configuration       ``reset`` (``cfg_rst_n`` alone during a pending commit)
          copying it, so a mix of old and reset values is applied        reset until the core has answered; bank writes and commits are
                                                                         answered busy until then
-   LR-4  the top's IR-drop run has no load for the partitions           the top's power run counts each partition with its own measured power  the top's IR-drop run (not yet run)
+   LR-4  the top's IR-drop run has no load for the partitions           the top's power run counts each partition with its own measured power  the top's IR-drop run in sign-off (figure in the pending list)
                                                                         and 14 mW of SRAM, fed at its M6 supply connections
    LR-5  read answers are one word longer than the requests, so a ring  every request carries its data word, and the answer replaces it word   ``config`` (back-to-back reads and writes)
          that cannot stall overflows                                    for word with a fixed delay of 3 cycles

@@ -445,3 +445,22 @@ at edge c.
 
 The latency is 12 cycles against the limit of 16. Four cycles remain for
 transport stages that the floorplan may need.
+
+9. Physical plan
+================
+
+The block fills a slot of 1,307.232 by 163.392 um, with the eight
+partitions of 132.624 by 91.008 um in one row 5.184 um above the south
+edge, 10.8 um apart, four on each side of a centre 172.8 um wide, and a
+north strip of 67.2 um. The floorplan and its derivation are given in the
+flow notes.
+
+The clock ``clk`` enters at the middle of the south edge. Skew across the
+hierarchy, the spread of clock arrival over every register and SRAM clock
+pin of both levels, is at most 120 ps.
+
+The block is fed from bumps on its M9 mesh. Each rail has bumps of 16 um on
+a 50.4 um grid, VSS offset from VDD by half a pitch in each direction. The
+static IR-drop limit of 3% of the supply per rail is shared as 1% inside the
+partition, which is fed at its M6 supply pins, and 2% in the top, with
+3.5 mW for each SRAM macro.

@@ -63,22 +63,76 @@ pad_wide_cells 6 1
 global_placement -density 0.70 -skip_io
 stitch_top_chains $lanes 20.0
 
-# Port buffering leaves out the scan inputs and cfg_rst_n, and each scan
-# input runs the length of the block to its chain's first flop. Each gets a
-# buffer at its pin, so that design repair can drive the wire beyond it.
-foreach port [concat [port_bits scan_in*] [port_bits cfg_rst_n]] {
-    set term [[ord::get_db_block] findBTerm $port]
-    lassign [$term getFirstPinLocation] found x y
-    regsub -all {[^A-Za-z0-9]+} $port _ name
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports $port]] \
-        -buffer_name input_[string trimright $name _] -net_name input_[string trimright $name _] \
-        -location [list [um $x] [um $y]]
-}
-
 # The crossbar's muxes and output registers crowd the middle of the centre,
 # where the first routed run left its only router violations at 118% of the
 # routing room. Routability-driven placement at a lower density spreads them.
 place_design 0.60 -routability_driven
+
+# Port buffering leaves out the scan inputs and cfg_rst_n, and each scan
+# input runs the length of the block to its chain's first flop. Each gets a
+# buffer beside its pin once the cells are placed, held there by legal
+# placement, and design repair then drives the wire beyond it.
+set core_west [um [[[ord::get_db_block] getCoreArea] xMin]]
+set input_buffers {}
+foreach port [concat [port_bits scan_in*] [port_bits cfg_rst_n]] {
+    set term [[ord::get_db_block] findBTerm $port]
+    lassign [$term getFirstPinLocation] found x y
+    regsub -all {[^A-Za-z0-9]+} $port _ name
+    set name [string trimright $name _]
+    set inserted [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name input_$name -net_name input_$name -location [list [expr {$core_west + 1.0}] [um $y]]]
+    dict set input_buffers $port [get_full_name $inserted]
+}
+
+# The top-only chains start at the east end, so each scan input crosses the
+# block to its first flop. Design repair leaves these long nets alone, so
+# they get repeaters every 100 um along the straight line.
+proc add_repeaters {net spacing master prefix} {
+    set block [ord::get_db_block]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] != 1} { return 0 }
+    set load [lindex $loads 0]
+    lassign [$driver getAvgXY] found x1 y1
+    lassign [$load getAvgXY] found x2 y2
+    set count [expr {int((abs($x2 - $x1) + abs($y2 - $y1)) / [dbu $spacing])}]
+    set cell [[ord::get_db] findMaster $master]
+    set from $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set buffer [odb::dbInst_create $block $cell ${prefix}_$index]
+        [$buffer findITerm A] connect $from
+        set from [odb::dbNet_create $block ${prefix}_$index]
+        [$buffer findITerm Y] connect $from
+        set share [expr {double($index) / ($count + 1)}]
+        $buffer setLocation [expr {int($x1 + $share * ($x2 - $x1))}] [expr {int($y1 + $share * ($y2 - $y1))}]
+        $buffer setPlacementStatus PLACED
+    }
+    if {$count > 0} {
+        $load disconnect
+        $load connect $from
+    }
+    return $count
+}
+
+set repeaters 0
+foreach port [port_bits scan_in*] {
+    regsub -all {[^A-Za-z0-9]+} $port _ name
+    set name [string trimright $name _]
+    set buffer [[ord::get_db_block] findInst [dict get $input_buffers $port]]
+    if {$buffer eq "NULL"} { error "place: no input buffer for $port" }
+    set net [[$buffer findITerm Y] getNet]
+    incr repeaters [add_repeaters $net 100.0 BUFx4_ASAP7_75t_L repeater_$name]
+}
+puts "scan repeaters: $repeaters"
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
 
 report_stage_timing place
 report_cell_mix place

@@ -9,63 +9,44 @@ block is built on ASAP7 for 1.41 GHz at the slow corner, as eight hardened
 partitions (`deskew_lane`, four `fakeram_256x128` SRAMs each) and a top
 (`caliban_dsk`).
 
-![caliban_dsk placed](runs/pictures/caliban_dsk_place.png)
+![caliban_dsk routed](runs/pictures/caliban_dsk_final.png)
 
-The picture shows the placed top: eight partitions in one row, the centre
-with the pointer engine and crossbar, the north strip with the transport
-registers, and the configuration decoder at the west end.
+The picture shows the routed top: eight partitions in one row, the centre
+with the pointer engine and crossbar, and the north strip with the transport
+registers over them.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size on their floorplans; clock trees, routing, GDS and the full
-sign-off run are the next work. The figures below come from commit
-`0172380` (RTL and testbench) with the layout scripts of the same tree.
+The design is **not signed off**. The partition passed sign-off whole
+(SIGNOFF PASS) on its routed layout; the top has been routed without router
+violations and run through the whole sign-off, and its remaining misses are
+listed in `signoff/pending` and below. RTL freeze: see the last section.
+Figures come from the runs named in the table, all on the RTL of commit
+`18122d6`; runs/runs.csv and runs/routing.rst give the history.
+
+Targets of the specification against measured results:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput per member | >= 15 words in 16 cycles | 15.000 | `signoff --only bench`, `+test=workload` |
+| sustained throughput per member | >= 15 words in 16 cycles | 15.000 | sign-off bench, `+test=workload` |
 | latency, member pins to slice outputs | <= 16 cycles | 12 | same run |
-| testbench runs | all pass | 11 of 11 | `signoff --only bench`, both levels |
-| mutants | 26 of 30, 14 of 20 | pass (8 survivors listed in `tb/README.rst`) | `signoff --only mutants` |
-| partition placed setup WNS, SS | >= -35 ps | +124.0 ps, TNS 0 | `make place`, `runs/lane_placement.rst` |
-| top placed setup WNS, SS | >= -35 ps | +13.9 ps, TNS 0 | `make place`, `runs/top_placement.rst` |
-| partition utilization | 62% | 60.3% placed (58% effective at floorplan) | `make place` |
-| top outline, long over short side | >= 8 | 1,223.9 x 152.3 um, 8.04 | `make place` |
-| channels between partitions | <= 12 um | 10.8 um | floorplan |
-| north strip wires at the widest cut | <= 70% of M4 and M6 tracks | 115% west, 107% east | `make place` (open) |
-| SLVT share | <= 35% of cells | 0% | `make place` |
-| cells, partition | estimate 30,000 | 5,695 synthesized | `runs/synthesis.rst` |
-| cells, top's own logic | estimate 37,000 | 29,371 synthesized | `runs/synthesis.rst` |
-| setup and hold uncertainty | 25 ps, 8 ps | in the SDC of both levels | `signoff --early` |
-| flat setup and hold, both levels linked | >= 0 | +55.3 ps, +14.5 ps (no wire parasitics, ideal clock) | `make flat-timing` |
-| clock skew across the hierarchy | <= 120 ps | not measured (no clock tree yet) | open |
-| static IR drop | 1% partition, 2% top | not measured | open |
-| item 7 rules on final DEFs | 0 violations | not measured (no final DEF) | open |
-
-## Closed and open
-
-Closed: specification and interface (`doc/`), review table
-(`doc/design_review.rst`), full RTL at full size, reference model and
-self-checking testbench, constraints by mode for both levels, synthesis,
-floorplans, power grids with reserved tracks, scan swap and stitching, and
-placement of both levels within 5% of the period.
-
-Open, each with its reason in `signoff/pending` or below:
-
-- The protocol models (`make model`) pass (message model 1,959,544 states
-  in 41 s, pipeline model 4,341,833 states in 106 s, four threads); their
-  findings not yet folded into the specification are in
-  `model/murphi/README.rst` and `signoff/pending`.
-- Flat timing across the two levels (`make flat-timing`) links both placed
-  netlists and reads +55.3 ps of setup and +14.5 ps of hold slack at the slow
-  corner, without wire parasitics or clock trees; with extracted parasitics
-  it waits for routing.
-- The north strip carries more wires than 70% of its M4 and M6 tracks at the
-  cuts beside the centre (DR-8); global route still shows no overflow.
-- Clock trees, routing, GDS, hand-off views, IR drop and the item 7 rule
-  report come with the first full pass.
-- Coverage is not yet measured.
+| partition sign-off, all modes and corners | SIGNOFF PASS | PASS: setup +122.8 ps, hold +5.4 ps | `signoff run signoff/deskew_lane.toml` |
+| top setup and hold, all modes and corners | >= 0 | see `signoff/pending` | `signoff run signoff/caliban_dsk.toml` |
+| flat setup and hold, both levels with parasitics | >= 0 | SS +21.9 / +31.8 ps, FF +222.9 / +11.6 ps | `make flat-timing` |
+| clock skew across the hierarchy | <= 120 ps | 141.8 ps SS, 78.6 ps FF (spread of clk latency over all register and SRAM clock pins) | `make flat-timing` (miss) |
+| partition utilization | 62% | 61.3% routed | `make check-targets` |
+| channels between partitions | <= 12 um | 10.8 um | `make check-targets` |
+| SLVT share | <= 35% of cells | 0% at every level | `make check-targets` |
+| item 7 rules on the final DEFs | 0 violations | padding, reserved M6 (traced west to east) and M7: 0; clock layers: misses | `make check-rules` (miss) |
+| north strip wires at the widest cut | <= 70% of M4 and M6 tracks | 54% west, 52% east | top placement log |
+| static IR drop | 1% partition, 2% top | partition 0.59%; top in `signoff/pending` | sign-off `ir` |
+| router violations | 0 | 0 at both levels | `make check-flow-results` |
+| equivalence, routed netlists against RTL | proved | both levels EQUIVALENT | `make equivalence` |
+| scan shift through every chain | all chains | 4 of 4 partition, 16 of 16 top | `make check-scan` |
+| control outputs known after reset, four-state | all | pass on synthesized and routed netlists | `make check-reset-x` |
+| coverage, lines and branches | >= 90% | passes at both levels | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | pass at both levels | sign-off `mutants` |
+| cells, partition / top's own | estimates 30,000 / 37,000 | 9,472 / 75,593 routed (5,695 / 28,643 synthesized) | `make gds` |
 
 ## Use
 
@@ -74,28 +55,60 @@ The test command is
     make ci
 
 which runs `scripts/ci_steps.sh`: the sign-off command's lock, design,
-bench and mutant checks on both levels, the layout flow of both levels
-through placement, the floorplan and supply checks with their bad inputs,
-and `signoff run --early` on both placed levels. It ends with a line
-`ci: N passed, N failed`. `make place` builds the layout alone, and
-`make model` runs the protocol models.
+bench, coverage and mutant checks on both levels, the layout flow of both
+levels at full size through detailed routing and GDS, the check of router
+violations and final slack against `signoff/pending`, the floorplan, supply,
+equivalence, scan, reset and flat-timing checks with their bad inputs, and
+`signoff run --early` on both placed levels. A check whose miss is listed in
+`signoff/pending` is reported as a listed miss. The run ends with a line
+`ci: N passed, N listed misses, N failed`.
+
+`make gds views handoff` builds both levels to GDS and collects the
+hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
+SDC) in `build/handoff/`. `make signoff` rebuilds every level, signs off the
+partition, then the top, and runs every own check. `make model` runs the
+protocol models.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD
-for pictures, Verilator, Yosys and rumur, and the team's synthesis, layout,
-simulation and equivalence tools. Which tool runs each step, and their
-versions, is in `tools/README.rst`. `build/` may be a link to a folder
+and OpenSTA, KLayout, Verilator, Yosys, rumur, and the team's synthesis,
+layout, simulation and equivalence tools. Which tool runs each step, and
+their versions, is in `tools/README.rst`. `build/` may be a link to a folder
 outside the checkout.
+
+## Closed and open
+
+Closed: specification and interface, review table, RTL at full size,
+reference model and testbench, constraints by mode, synthesis, floorplans
+sized from the routed partition and the measured north-strip wires, power
+grids with reserved tracks and a mesh to M9, scan swap, stitching and port
+gating, clock trees, routing of both levels without violations, the top's
+timing ECO, GDS, hand-off views, and partition sign-off.
+
+Open, each with its figure in `signoff/pending`: the top's remaining
+sign-off items, the clock-layer rule on a few routed clock nets, and the
+clock skew across the hierarchy at the slow corner.
+
+## RTL freeze
+
+The RTL is frozen at commit `18122d6`. The outlines that 62% partition
+utilization gives after the first routed run (design review DR-9), with the
+top sized from them:
+
+| level | width | height | die area | run |
+|---|---|---|---|---|
+| `deskew_lane` | 132.624 um | 91.008 um | 12,070 um2 | `lane_route_3` (61.3% routed) |
+| `caliban_dsk` | 1,307.232 um | 163.392 um | 213,591 um2 | `top_eco` runs of runs/runs.csv |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `lane/` (partition), `top/` |
-| `tb/`, `model/` | testbench, reference model, protocol models (`model/murphi`) |
+| `tb/`, `model/` | testbench, gate-level scan and reset benches (`tb/scan`), reference model, protocol models (`model/murphi`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library (`lib/`) and per-level scripts |
 | `tools/` | tool commands, synthesis script, hooks and tool notes |
-| `signoff/` | sign-off configurations, locked limits, pending list |
+| `signoff/` | sign-off configurations, locked limits, bump feed points, pending list |
 | `doc/` | specification, interface, flow notes, review table |
 | `runs/` | run table, run records, pictures |
 | `scripts/`, `tests/cases/` | own checks and their bad inputs |
