@@ -104,7 +104,7 @@ proc add_repeaters {net spacing master prefix} {
     for {set index 1} {$index <= $count} {incr index} {
         set buffer [odb::dbInst_create $block $cell ${prefix}_$index]
         [$buffer findITerm A] connect $from
-        set from [odb::dbNet_create $block ${prefix}_$index]
+        set from [odb::dbNet_create $block ${prefix}_net_$index]
         [$buffer findITerm Y] connect $from
         set share [expr {double($index) / ($count + 1)}]
         $buffer setLocation [expr {int($x1 + $share * ($x2 - $x1))}] [expr {int($y1 + $share * ($y2 - $y1))}]
