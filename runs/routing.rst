@@ -92,3 +92,41 @@ shift mode (-140.7 ps), where the shift constraints had no crossing
 exceptions, and on the slew of the scan inputs, which port buffering had
 left out and which run the length of the block to their first flop
 (6.5 ns against 0.32 ns).
+
+3. Second round on the top
+==========================
+
+The run of Section 2 fed the next changes, each from its report line:
+
+- The north strip's widest cut had carried 1,715 nets against 70% of the
+  M4 and M6 tracks of a 56 um strip (84%, design review DR-8). The strip is
+  now 67.2 um, and the centre widened to keep the long side eight times the
+  short side (1,307.232 by 163.392 um). The cuts beside the centre carry 54%
+  and 52%.
+- The top's IR drop read 4.46% on VDD and 3.37% on VSS against 2%, worst in
+  the centre's north rows, with each bump's current spread along M9 straps
+  of 0.4 um. The M8 and M9 straps are now 1.6 um wide.
+- 172 of the 2,067 slice output registers stood more than 5% of the period
+  from the mean clock arrival (port_skew, 55.6 ps at SS). The top's tree is
+  now bounded to 25 ps of skew.
+- The member inputs missed hold by 8.4 ps at the fast corner, 17 ps below
+  the flow's own figure, so the ECO's hold margin is 20 ps.
+- In shift mode the crossings had no bound and missed hold by 140.7 ps; the
+  shift constraints now keep the functional crossings' structure and the
+  synchronizer bypass of test mode.
+- Port buffering had left out the scan inputs and cfg_rst_n, and each top
+  scan input crossed the block unbuffered to its chain's first flop at the
+  east end (6.5 ns of slew). Each gets a buffer at its pin and repeaters
+  every 100 um.
+
+.. table:: Table 3. Top runs of the second round (flow extraction)
+
+   ============  ===========  =========  ======  ======  ==================================
+   run           setup (ps)   hold (ps)  router  cells   sign-off
+   ============  ===========  =========  ======  ======  ==================================
+   top_route_6   +21.5        +19.9      0       73,043  slack: shift hold -105.4 ps
+   top_route_7   +4.4         +20.0      0       75,593  slack 36 of 36; electrical 4 of 13
+   top_route_8   +10.0        +19.6      0       79,690  slack 36 of 36; electrical 13 of 13
+   ============  ===========  =========  ======  ======  ==================================
+
+The whole sign-off of ``top_route_8`` is recorded in Section 4.

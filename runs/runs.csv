@@ -17,3 +17,6 @@ top_route_3,caliban_dsk,final,-16.3,-160.6,7.4,0.0,379,74,8920.6,66077,,360,rout
 top_route_4,caliban_dsk,final,23.9,0.0,6.0,0.0,1304,0,8624.0,63497,,300,partition abstract without grown shapes; 0 router violations
 top_route_5,caliban_dsk,final,-4.2,-9.6,4.0,0.0,251,0,9064.5,66987,,400,drop test registered in the engine RTL; output paths of the crossbar miss by 4.2 ps
 top_eco_1,caliban_dsk,final,5.7,0.0,8.3,0.0,,0,9266.5,69433,,120,timing ECO on the routed database from -3.9 ps; sign-off hold -8.4 ps at member inputs (FF) and shift-mode crossings
+top_route_6,caliban_dsk,final,21.5,0.0,19.9,0.0,1480,0,9674.7,73043,,540,north strip 67.2 um (cuts 54% and 52%); 1.6 um M8 and M9; skew bound 25 ps; ECO hold margin 20 ps; outline 1307.232 x 163.392 um
+top_route_7,caliban_dsk,final,4.4,0.0,20.0,0.0,,0,9853.7,75593,,540,scan inputs and cfg_rst_n buffered at their pins; sign-off slack 36 of 36 and shift crossings bounded; scan input nets still unrepeated (5 ns slew)
+top_route_8,caliban_dsk,final,10.0,0.0,19.6,0.0,1480,0,10101.3,79690,,540,133 repeaters on the scan input nets; sign-off electrical 13 of 13 and slack 36 of 36

@@ -8,7 +8,7 @@ deskew_lane,excepted_endpoints,0
 deskew_lane,exceptions,4
 deskew_lane,hold_slack_ns,0.005437
 deskew_lane,period_ns,0.709
-deskew_lane,power_mw,38.0039
+deskew_lane,power_mw,38.0086
 deskew_lane,setup_slack_ns,0.122841
 deskew_lane,synth_cells,5691
 deskew_lane,timed_endpoints,12018

@@ -468,7 +468,8 @@ foreach inst $scan_flops {
 judge "scan enable" [expr {$unenabled == 0}] "$unenabled scan flops whose SE does not come from scan_en"
 
 # Chains, where stitched, traced back from each scan_out port: through the
-# SI pin of each scan flop and, at the top, from a partition's scan output to
+# gate that holds the port low in functional mode, the SI pin of each scan
+# flop and, at the top, from a partition's scan output to
 # its scan input of the same index, until a scan_in port. Every scan flop and
 # every partition chain must be passed exactly once.
 set stitched 0
@@ -506,6 +507,8 @@ if {$stitched == 0} {
             if {[string match SDFH* [$master getName]] && $pin eq "QN"} {
                 incr length
                 set source [source_of [[$object findITerm SI] getNet]]
+            } elseif {$pin eq "Y" && [string match scan_out*_gate [$object getName]]} {
+                set source [source_of [[$object findITerm A] getNet]]
             } elseif {[$master isBlock] && [regexp {^scan_out(\[\d+\])$} $pin -> index]} {
                 incr blocks
                 set source [source_of [[$object findITerm "scan_in$index"] getNet]]
@@ -520,6 +523,7 @@ if {$stitched == 0} {
     set flops_seen 0
     set chains_seen 0
     dict for {object pins} $seen {
+        if {[string match scan_out*_gate [$object getName]]} continue
         if {[[$object getMaster] isBlock]} { incr chains_seen [dict size $pins] } else { incr flops_seen }
     }
     judge "chains" [expr {$faults == 0 && $flops_seen == [llength $scan_flops] && $chains_seen == $block_chains}] \
