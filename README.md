@@ -31,9 +31,9 @@ Targets of the specification against measured results:
 | sustained throughput per member | >= 15 words in 16 cycles | 15.000 | sign-off bench, `+test=workload` |
 | latency, member pins to slice outputs | <= 16 cycles | 12 | same run |
 | partition sign-off, all modes and corners | SIGNOFF PASS | PASS: setup +122.8 ps, hold +5.4 ps | `signoff run signoff/deskew_lane.toml` |
-| top setup and hold, all modes and corners | >= 0 | see `signoff/pending` | `signoff run signoff/caliban_dsk.toml` |
-| flat setup and hold, both levels with parasitics | >= 0 | SS +21.9 / +31.8 ps, FF +222.9 / +11.6 ps | `make flat-timing` |
-| clock skew across the hierarchy | <= 120 ps | 141.8 ps SS, 78.6 ps FF (spread of clk latency over all register and SRAM clock pins) | `make flat-timing` (miss) |
+| top setup, hold, slew and load, all modes and corners | >= 0, within limits | slack 36 of 36 and electrical 13 of 13 items pass | `signoff run signoff/caliban_dsk.toml` |
+| flat setup and hold, both levels with parasitics | >= 0 | SS +10.0 / +31.8 ps, FF +219.3 / +11.6 ps | `make flat-timing` |
+| clock skew across the hierarchy | <= 120 ps | 140.2 ps SS, 77.7 ps FF (spread of clk latency over all register and SRAM clock pins) | `make flat-timing` (miss) |
 | partition utilization | 62% | 61.3% routed | `make check-targets` |
 | channels between partitions | <= 12 um | 10.8 um | `make check-targets` |
 | SLVT share | <= 35% of cells | 0% at every level | `make check-targets` |
@@ -46,7 +46,7 @@ Targets of the specification against measured results:
 | control outputs known after reset, four-state | all | pass on synthesized and routed netlists | `make check-reset-x` |
 | coverage, lines and branches | >= 90% | passes at both levels | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | pass at both levels | sign-off `mutants` |
-| cells, partition / top's own | estimates 30,000 / 37,000 | 9,472 / 75,593 routed (5,695 / 28,643 synthesized) | `make gds` |
+| cells, partition / top's own | estimates 30,000 / 37,000 | 9,472 / 79,690 routed (5,695 / 28,643 synthesized) | `make gds` |
 
 ## Use
 
