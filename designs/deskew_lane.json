@@ -58,7 +58,8 @@
       "+test=config",
       "+test=errors",
       "+test=reset",
-      "+test=reset_commit"
+      "+test=reset_commit",
+      "+test=markers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,3 +99,12 @@ output_ns = [0.0, 4.0]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+# ---------------------------------------------------------------------------
+# Coverage exclusions
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "marker_lock"
+text   = ["default: begin"]
+reason = "the lock state takes only the codes of hunt, presync and lock, so no input reaches the fourth code"
