@@ -130,3 +130,19 @@ The run of Section 2 fed the next changes, each from its report line:
    ============  ===========  =========  ======  ======  ==================================
 
 The whole sign-off of ``top_route_8`` is recorded in Section 4.
+
+4. Sign-off of the present layout
+=================================
+
+The partition's whole sign-off run on the frozen RTL passed every item
+(SIGNOFF PASS): setup +122.8 ps and hold +5.4 ps, utilization 61.3%, IR drop
+0.59% against 1%, power 38.0 mW. The top's whole run on ``top_route_8``
+passed lock, size, structure, design, crossings (9 of 9), placement, grid,
+equivalence with the synthesized netlist and with the RTL, macros, LVS,
+parasitics, electrical (13 of 13), corners, slack (36 of 36 in both modes at
+every corner), power and gate-level simulation (24 of 24). Its bench and
+coverage items failed on an intermediate state of the testbench that was not
+committed; the committed testbench passes bench, coverage and mutants at
+both levels in CI. The IR drop, DRC, router rule, clock and levels items had
+not finished when this record was written, so they stand open in the
+pending list.

@@ -17,12 +17,16 @@ registers over them.
 
 ## Status
 
-The design is **not signed off**. The partition passed sign-off whole
-(SIGNOFF PASS) on its routed layout; the top has been routed without router
-violations and run through the whole sign-off, and its remaining misses are
-listed in `signoff/pending` and below. RTL freeze: see the last section.
-Figures come from the runs named in the table, all on the RTL of commit
-`18122d6`; runs/runs.csv and runs/routing.rst give the history.
+The design is **not signed off**. The partition passed its whole sign-off
+run (SIGNOFF PASS) on its routed layout. The top is routed without router
+violations; its whole sign-off run passed timing in both modes at every
+corner (36 of 36 items), electrical limits, equivalence, crossings, LVS,
+power and gate-level simulation, while its IR-drop, DRC, router rule, clock
+and levels checks had not finished, so these stand open in
+`signoff/pending` with the figures of the last run that reached them. The
+RTL is frozen (last section). Figures come from the runs named in the table,
+on the RTL of commit `18122d6` and the layout scripts of commit `0ec65d9`;
+runs/runs.csv and runs/routing.rst give the history.
 
 Targets of the specification against measured results:
 
@@ -39,13 +43,13 @@ Targets of the specification against measured results:
 | SLVT share | <= 35% of cells | 0% at every level | `make check-targets` |
 | item 7 rules on the final DEFs | 0 violations | padding, reserved M6 (traced west to east) and M7: 0; clock layers: misses | `make check-rules` (miss) |
 | north strip wires at the widest cut | <= 70% of M4 and M6 tracks | 54% west, 52% east | top placement log |
-| static IR drop | 1% partition, 2% top | partition 0.59%; top in `signoff/pending` | sign-off `ir` |
+| static IR drop | 1% partition, 2% top | partition 0.59%; top 4.46% on the first routed top with 0.4 um M8 and M9, not yet rerun on the 1.6 um mesh | sign-off `ir` (open) |
 | router violations | 0 | 0 at both levels | `make check-flow-results` |
 | equivalence, routed netlists against RTL | proved | both levels EQUIVALENT | `make equivalence` |
 | scan shift through every chain | all chains | 4 of 4 partition, 16 of 16 top | `make check-scan` |
 | control outputs known after reset, four-state | all | pass on synthesized and routed netlists | `make check-reset-x` |
-| coverage, lines and branches | >= 90% | passes at both levels | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | pass at both levels | sign-off `mutants` |
+| coverage, lines and branches | >= 90% | 100% and 100% at both levels (one exclusion) | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | top 29 / 19, partition 28 / 18 | sign-off `mutants` |
 | cells, partition / top's own | estimates 30,000 / 37,000 | 9,472 / 79,690 routed (5,695 / 28,643 synthesized) | `make gds` |
 
 ## Use
@@ -84,9 +88,10 @@ grids with reserved tracks and a mesh to M9, scan swap, stitching and port
 gating, clock trees, routing of both levels without violations, the top's
 timing ECO, GDS, hand-off views, and partition sign-off.
 
-Open, each with its figure in `signoff/pending`: the top's remaining
-sign-off items, the clock-layer rule on a few routed clock nets, and the
-clock skew across the hierarchy at the slow corner.
+Open, each with its figure in `signoff/pending`: the top's IR drop, DRC,
+router rule, clock and levels checks, the clock-layer rule on parts of some
+routed tree nets, the clock skew across the hierarchy at the slow corner,
+and a testbench case for the release backlog.
 
 ## RTL freeze
 
