@@ -65,7 +65,9 @@ violations and final slack against `signoff/pending`, the floorplan, supply,
 equivalence, scan, reset and flat-timing checks with their bad inputs, and
 `signoff run --early` on both placed levels. A check whose miss is listed in
 `signoff/pending` is reported as a listed miss. The run ends with a line
-`ci: N passed, N listed misses, N failed`.
+`ci: N passed, N listed misses, N failed`. On a clean clone of commit
+`073aa8c` it took 26 minutes and ended with 20 passed, 1 listed miss (flat
+timing, for the skew) and 0 failed.
 
 `make gds views handoff` builds both levels to GDS and collects the
 hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
