@@ -62,15 +62,15 @@
       "+test=workload",
       "+test=irregular",
       "+test=bringup",
-      "+test=admit_lead",
-      "+test=admit_lag",
+      "+test=admit",
       "+test=renumber",
       "+test=renumber_skew",
       "+test=config",
       "+test=errors",
       "+test=reset",
       "+test=reset_commit",
-      "+test=markers"
+      "+test=markers",
+      "+test=release_backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,6 +21,8 @@ const
   DROP_LIMIT      : 28;      -- store less 16 words in flight
   GUARD           : 8;
   BACKLOG_LIMIT   : 8;
+  RELEASE_BACKLOG : 4;       -- an idle release needs one member this close
+  BACKLOG_LEAD    : 8;       -- lead of the admitted member, backlog runs
   ADMIT_MARKERS   : 2;
   ADMIT_WRITES    : 1;
   SWITCH_WRITES   : 1;
@@ -33,6 +35,7 @@ const
   PRIME_AT_BOUNDARY  : false;  -- prime only once the group has read up to N
   STOP_BEFORE_SWITCH : false;  -- stop retired lanes before the switch strobe
   DRAIN_BEFORE_NAME  : false;  -- name N only once the backlog has drained
+  FRESH_RELEASE      : true;   -- release only at a marker that is still fresh
 
   SEQUENCE        : FRAME_LONG * MFN_LONG;
   MEMBER_ANCHOR   : 0;
@@ -61,7 +64,7 @@ type
                       SWITCH_SETTINGS, NAME, SEND_SWITCH, AWAIT_SWITCH,
                       RETIRE_SETTINGS };
   request_t  : enum { NO_REQUEST, ADMIT, RETIRE };
-  environment_t : enum { ANY_PATTERN, RESIZE };
+  environment_t : enum { ANY_PATTERN, RESIZE, BACKLOG };
 
   word_t : record
     valid    : boolean;
@@ -165,6 +168,7 @@ var
   control  : array [1..2] of control_t;
   lane_group : set_t;                        -- group of the strobe in the command registers
   write_slot : boolean;                      -- the coming edge is a write slot
+  commit_held : boolean;                     -- an idle commit has not ended
 
 -- ============================================================================
 -- Arithmetic
@@ -522,6 +526,7 @@ var primes   : set_t;
 var k        : mfn_t;
 var boundary : boolean;
 var backlog  : boolean;
+var fresh    : boolean;
 begin
   boundary := at_boundary();
   clear_control(outgoing);
@@ -574,11 +579,13 @@ begin
     end;
   end;
 
-  -- Release of an idle group at a common marker
+  -- Release of an idle group at a common marker that one member has just
+  -- reported, so that the backlog of the group stays small
   release := false;
-  if engine.group = IDLE & engine.step != IDLE_SETTINGS then
+  if engine.group = IDLE & engine.step != IDLE_SETTINGS & !commit_held then
     release := true;
     any := false;
+    fresh := !FRESH_RELEASE;
     common := 0;
     for m : member_t do
       if engine.active[m] then
@@ -587,9 +594,12 @@ begin
         release := release & engine.lock[m] & engine.seen[m]
                    & engine.last_mfn[m] = common
                    & engine.since[m] <= release_limit;
+        if engine.since[m] <= RELEASE_BACKLOG then
+          fresh := true;
+        end;
       end;
     end;
-    release := release & any;
+    release := release & any & fresh;
   end;
 
   -- Prime of each admitted member whose marker N has arrived
@@ -603,8 +613,8 @@ begin
     end;
   end;
 
-  -- A group of live members within the skew is never dropped.
-  if drop & environment = RESIZE then
+  -- A group of live members is never dropped in the resize and backlog runs.
+  if drop & environment != ANY_PATTERN then
     assert link[MEMBER_MOVING].dark "a group of live members is dropped";
   end;
 
@@ -949,18 +959,22 @@ startstate "reset"
   environment := start_environment;
   gaps := GAPS;
   period := 0;
-  frame := (environment = RESIZE ? FRAME_LONG : FRAME_SHORT);
-  mfns := (environment = RESIZE ? MFN_LONG : MFN_SHORT);
-  release_limit := (environment = RESIZE ? RELEASE_LONG : RELEASE_SHORT);
+  frame := (environment = ANY_PATTERN ? FRAME_SHORT : FRAME_LONG);
+  mfns := (environment = ANY_PATTERN ? MFN_SHORT : MFN_LONG);
+  release_limit := (environment = ANY_PATTERN ? RELEASE_SHORT : RELEASE_LONG);
   for m : member_t do
-    link[m].dark := m = MEMBER_MOVING & (environment = ANY_PATTERN | start_dark);
+    link[m].dark := m = MEMBER_MOVING
+                    & (environment = ANY_PATTERN | environment = RESIZE & start_dark);
   end;
   link[MEMBER_ANCHOR].next := 0;
   if environment = RESIZE then
     link[MEMBER_MOVING].next := (frame * mfns + start_lead) % (frame * mfns);
+  elsif environment = BACKLOG then
+    link[MEMBER_MOVING].next := BACKLOG_LEAD;
   else
     link[MEMBER_MOVING].next := 0;
   end;
+  commit_held := environment = BACKLOG;
   for m : member_t do
     reset_lane(m);
     clear_status(status[1][m]);
@@ -1036,8 +1050,28 @@ begin
 end;
 end;
 
+-- In the backlog runs both members send in every cycle, so that no idle
+-- cycle drains the backlog, and the idle commit that lets the anchor
+-- release ends at any cycle.
+rule "clock, backlog"
+  environment = BACKLOG
+==>
+var valid : set_t;
+begin
+  for m : member_t do
+    valid[m] := true;
+  end;
+  edge(valid, true);
+end;
+
+rule "the idle commit ends"
+  environment = BACKLOG & commit_held
+==>
+  commit_held := false;
+end;
+
 rule "commit admits the moving member"
-  environment = RESIZE
+  (environment = RESIZE | environment = BACKLOG & engine.group = RUNNING)
   & engine.request = NO_REQUEST & engine.step = NO_COMMIT & !engine.active[MEMBER_MOVING]
 ==>
   engine.request := ADMIT;
@@ -1065,6 +1099,18 @@ cover "a member is retired"
 cover "an admit of a dark member times out"
   environment = RESIZE & link[MEMBER_MOVING].dark & engine.markers = ADMIT_MARKERS - 1
   & engine.step = ADMIT_LOCK;
+
+cover "a member is admitted into a group with a backlog"
+  environment = BACKLOG & engine.step = RETIRE_SETTINGS & engine.active[MEMBER_MOVING];
+
+cover "a group is released at the backlog bound"
+  environment = BACKLOG & engine.counted[MEMBER_ANCHOR]
+  & engine.delay[MEMBER_ANCHOR] = PRIME_DELAY
+  & engine.count[MEMBER_ANCHOR] = RELEASE_BACKLOG;
+
+cover "an admitted member holds its lead and the backlog"
+  environment = BACKLOG & engine.primed[MEMBER_MOVING]
+  & engine.count[MEMBER_MOVING] >= BACKLOG_LEAD + RELEASE_BACKLOG;
 
 cover "a stalled count reaches the drop limit"
   environment = ANY_PATTERN & engine.counted[MEMBER_ANCHOR]
