@@ -11,7 +11,9 @@ source flow/lib/route.tcl
 load_stage cts {SS FF}
 set ::clock_tree_built 1
 read_constraints
-set_routing_layers -signal M2-M7 -clock M6-M7
+set clock_layers M6-M7
+set_routing_layers -signal M2-M7 -clock $clock_layers
+set upper_clock_nets [upper_clock_nets {clk cfg_clk} fakeram_256x128]
 run_hook route
 pad_wide_cells 6 1
 

@@ -22,11 +22,65 @@ set_drive 0 [all_inputs]
 
 write_timing_model -library_name ${block}_$corner -cell_name $block [file join $view_dir ${block}_$corner.lib]
 
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# The obstructions on the given layers are replaced by one rectangle over
+# the die less an edge band, in which the shapes are kept as drawn so that
+# the pins at the edge stay open. Drawn shape by shape, the partition's
+# 380,000 obstructions slowed every check of the top's wires and left gaps
+# over the partition that the top's router used.
+proc cover_obstructions {file layers margin} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} { error "abstract: no SIZE in $file" }
+    set x2 [expr {$width - $margin}]
+    set y2 [expr {$height - $margin}]
+
+    set lines {}
+    set inside 0
+    set layer ""
+    array set done {}
+    set covered 0
+    set kept 0
+    foreach line [split $text \n] {
+        set word [string trim $line]
+        if {$word eq "OBS"} { set inside 1 }
+        if {$inside && $word eq "END"} { set inside 0 }
+        if {$inside && [regexp {^LAYER (\S+) ;} $word -> layer]} {
+            lappend lines $line
+            if {$layer in $layers && ![info exists done($layer)]} {
+                lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" $margin $margin $x2 $y2]
+                set done($layer) 1
+            }
+            continue
+        }
+        if {$inside && $layer in $layers && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $word -> left bottom right top]} {
+            if {$left >= $margin && $bottom >= $margin && $right <= $x2 && $top <= $y2} {
+                incr covered
+                continue
+            }
+            incr kept
+        }
+        lappend lines $line
+    }
+    if {[array size done] != [llength $layers]} { error "abstract: obstructions found on [array names done] of $layers" }
+
+    set channel [open $file w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+    puts "abstract: $covered obstructions on $layers covered by one rectangle each, $kept kept in the ${margin} um edge band"
+}
+
 if {$corner eq "SS"} {
     # Shapes are not grown into one another: merged, they closed the gaps
     # between the M5 pins at the edge, and the top's wires into the pins
-    # then broke spacing to the obstruction.
+    # then broke spacing to the obstruction. M6 keeps its drawn shapes, so
+    # that its reserved tracks stay free across the partition.
     write_abstract_lef -bloat_factor 0 [file join $view_dir $block.lef]
+    cover_obstructions [file join $view_dir $block.lef] {M1 M2 M3 M4 M5} 0.3
     write_verilog [file join $view_dir $block.v]
     save_stage views
 }

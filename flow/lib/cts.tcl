@@ -95,7 +95,10 @@ proc clock_buffer_output {inst} {
 # clock pin of a register, clock gate or block, so a tree net that drives
 # both tree buffers and such pins would be routed on the signal layers.
 # The pins of each such net move behind a buffer of their own, placed at
-# their centre, and the tree net above drives buffers alone.
+# their centre, and the tree net above drives buffers alone. The new buffer
+# is driven from the net one level up, in place of the old driver, because
+# the tree builder hangs clock gates high on purpose to allow for the tree
+# behind them, and a buffer added below would make those branches late.
 proc separate_leaf_loads {buffer} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
@@ -124,10 +127,11 @@ proc separate_leaf_loads {buffer} {
         set x [expr {int($x / [llength $sinks])}]
         set y [expr {int($y / [llength $sinks])}]
 
+        set source [parent_clock_net $net]
         set driver [odb::dbInst_create $block $master clkbuf_leaf_split_$index]
         set leaf [odb::dbNet_create $block clknet_leaf_split_$index]
         $leaf setSigType CLOCK
-        [$driver findITerm A] connect $net
+        [$driver findITerm A] connect $source
         [$driver findITerm Y] connect $leaf
         foreach iterm $sinks {
             $iterm disconnect
@@ -138,6 +142,19 @@ proc separate_leaf_loads {buffer} {
         incr index
     }
     puts "leaf nets: $index tree nets with pins of their own given a buffer"
+}
+
+# The net that feeds the tree buffer driving a net, or the net itself where
+# a port or another cell drives it.
+proc parent_clock_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return $net }
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]]} { return $net }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return $net
 }
 
 # ----------------------------------------------------------------------------
@@ -167,4 +184,56 @@ proc report_clock_stage {stage} {
     report_clock_skew -digits 1 > $file
     report_clock_latency -digits 1 >> $file
     puts "clock report: $file"
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets above the leaf level
+# ----------------------------------------------------------------------------
+
+# From the clock ports through repeaters and clock gates, every net with a
+# sink other than the clock pin of a register, a clock gate or one of the
+# leaf masters (the SRAMs). These are the nets that the manufacturability
+# rules hold to the clock layers.
+proc upper_clock_nets {ports leaf_masters} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach name $ports {
+        set term [$block findBTerm $name]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "clock nets: no net on port $name" }
+        lappend queue [$term getNet]
+    }
+    set upper {}
+    array set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set name [$net getName]
+        if {[info exists seen($name)]} continue
+        set seen($name) 1
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] in $leaf_masters} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![$master isBlock]} {
+                if {[string match ICG* [$master getName]]} {
+                    lappend queue {*}[clock_outputs $inst]
+                }
+                continue
+            }
+            set leaf 0
+            lappend queue {*}[clock_outputs $inst]
+        }
+        if {!$leaf} { lappend upper $net }
+    }
+    return $upper
+}
+
+proc clock_outputs {inst} {
+    if {[[$inst getMaster] isBlock]} { return {} }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    return $nets
 }
