@@ -38,7 +38,7 @@ endef
 # that a checkout with new file dates keeps the databases that still hold.
 # $(1) block, $(2) stage, $(3) inputs
 define layout_rule
-$(BUILD)/$(1)/$(2).odb: flow/$(1)/$(2).tcl $(3) $(FLOW_LIBRARY)
+$(BUILD)/$(1)/$(2).odb: flow/$(1)/$(2).tcl $(3) $(FLOW_LIBRARY) $(wildcard $(ROUTER_HOOKS)/$(2).tcl)
 	mkdir -p $(BUILD)/$(1)
 	scripts/same_inputs.sh check $$@ $$^ || { \
 	    env FLOW_BLOCK=$(1) FLOW_HOOKS=$(ROUTER_HOOKS) THREADS=$(THREADS) $(BLOCK_VIEWS_$(1)) \
