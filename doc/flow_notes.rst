@@ -273,9 +273,17 @@ every input.
 The router keeps to the clock layers only those clock nets that reach no
 clock pin of a register, clock gate or block. A tree net that drives both
 tree buffers and such pins is therefore split: its pins move behind a
-buffer of their own, and the tree net above drives buffers alone. At the
-top the partition's clock pin is taken as a leaf of the top's tree, whose
-net is short.
+buffer of their own, and the tree net above drives buffers alone. The new
+buffer is driven from the net one level up, in place of the net's own
+driver. The tree builder hangs clock gates high to allow for the tree
+behind them, and a buffer added below them made the gated transport stages
+at the top about 40 ps late, which stretched the skew across the hierarchy.
+
+The routing stages walk from the clock ports through buffers and clock
+gates and list every net above the leaf level, and the router is held to
+the clock layers for those nets (``tools/hooks``). Without that hold the
+detailed router left 604 wire shapes of 48 top clock nets on M2 to M5 away
+from any pin. The few that remain are short steps down to M5 and back.
 
 8. Routing, ECO and GDS
 =======================
@@ -291,7 +299,13 @@ crowded the middle of the centre.
 The partition's abstract is written without growing its shapes into one
 another. Grown, they closed the gaps between the M5 pins at the edge, and
 the top's wires into the pins broke spacing to the obstruction (74 router
-violations).
+violations). The drawn shapes on M1 to M5 that lie more than 0.3 um inside
+the edge are then replaced by one obstruction on each layer, while the
+shapes in the edge band and all of M6 stay as drawn, so that the pins stay
+open and the reserved M6 tracks stay free. With 383,678 drawn obstructions
+the router-rule check of the top did not finish in 90 minutes, and the
+top's router ran wires over the partitions on M4 and M5 between the
+partition's own shapes.
 
 The top's last setup misses show only on routed wires. An ECO stage
 extracts the routed top, repairs setup and hold on those parasitics with a
