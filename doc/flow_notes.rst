@@ -305,7 +305,10 @@ shapes in the edge band and all of M6 stay as drawn, so that the pins stay
 open and the reserved M6 tracks stay free. With 383,678 drawn obstructions
 the router-rule check of the top did not finish in 90 minutes, and the
 top's router ran wires over the partitions on M4 and M5 between the
-partition's own shapes.
+partition's own shapes. The short wire that runs on from each pin into the
+partition is left out of the obstruction, since it is the pin's own net and
+would stand in the end-of-line keep-out of the top wire that lands on the
+pin.
 
 The top's last setup misses show only on routed wires. An ECO stage
 extracts the routed top, repairs setup and hold on those parasitics with a

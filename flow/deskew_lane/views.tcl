@@ -30,7 +30,10 @@ write_timing_model -library_name ${block}_$corner -cell_name $block [file join $
 # the die less an edge band, in which the shapes are kept as drawn so that
 # the pins at the edge stay open. Drawn shape by shape, the partition's
 # 380,000 obstructions slowed every check of the top's wires and left gaps
-# over the partition that the top's router used.
+# over the partition that the top's router used. A drawn shape that lies on
+# a pin and runs straight on from it into the partition is the pin's own
+# wire, and is left out: kept, it stood in the end-of-line keep-out of every
+# top wire that lands on the pin.
 proc cover_obstructions {file layers margin} {
     set channel [open $file]
     set text [read $channel]
@@ -39,12 +42,25 @@ proc cover_obstructions {file layers margin} {
     set x2 [expr {$width - $margin}]
     set y2 [expr {$height - $margin}]
 
+    set pins {}
+    set section ""
+    foreach line [split $text \n] {
+        set word [string trim $line]
+        if {[regexp {^PIN } $word]} { set section pin }
+        if {$word eq "OBS"} { set section obs }
+        if {$section eq "pin" && [regexp {^LAYER (\S+) ;} $word -> layer]} continue
+        if {$section eq "pin" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $word -> left bottom right top]} {
+            lappend pins [list $layer $left $bottom $right $top]
+        }
+    }
+
     set lines {}
     set inside 0
     set layer ""
     array set done {}
     set covered 0
     set kept 0
+    set pin_wires 0
     foreach line [split $text \n] {
         set word [string trim $line]
         if {$word eq "OBS"} { set inside 1 }
@@ -62,6 +78,10 @@ proc cover_obstructions {file layers margin} {
                 incr covered
                 continue
             }
+            if {[pin_wire $pins $layer $left $bottom $right $top]} {
+                incr pin_wires
+                continue
+            }
             incr kept
         }
         lappend lines $line
@@ -71,7 +91,20 @@ proc cover_obstructions {file layers margin} {
     set channel [open $file w]
     puts -nonewline $channel [join $lines \n]
     close $channel
-    puts "abstract: $covered obstructions on $layers covered by one rectangle each, $kept kept in the ${margin} um edge band"
+    puts "abstract: $covered obstructions on $layers covered by one rectangle each, $pin_wires pin wires left out, $kept kept in the ${margin} um edge band"
+}
+
+# Whether a shape overlaps a pin of its layer and stays within the pin's
+# width across the direction in which it leaves the pin.
+proc pin_wire {pins layer left bottom right top} {
+    foreach pin $pins {
+        lassign $pin pin_layer pin_left pin_bottom pin_right pin_top
+        if {$pin_layer ne $layer} continue
+        if {$left > $pin_right || $right < $pin_left || $bottom > $pin_top || $top < $pin_bottom} continue
+        if {$left >= $pin_left && $right <= $pin_right} { return 1 }
+        if {$bottom >= $pin_bottom && $top <= $pin_top} { return 1 }
+    }
+    return 0
 }
 
 if {$corner eq "SS"} {
