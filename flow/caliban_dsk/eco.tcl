@@ -18,29 +18,30 @@ pad_wide_cells 6 1
 run_hook eco
 
 # ----------------------------------------------------------------------------
-# Timing on the extracted routes
+# Repair on the extracted routes, two rounds
 # ----------------------------------------------------------------------------
 
 # The last misses after routing are on paths that only the routed wires
-# show, so the repair reads the extracted parasitics of the routed database.
-set eco_spef [file join $build_dir eco_input.spef]
-extract_wires $eco_spef
-read_spef $eco_spef
-report_stage_timing eco_before
+# show, so each round reads the extracted parasitics of the routed database,
+# repairs and routes the changed nets again. The second round catches the
+# setup paths that the first round's hold buffers lengthened once routed
+# (slice outputs, 41 ps on one run).
+foreach round {1 2} {
+    set eco_spef [file join $build_dir eco_input_$round.spef]
+    extract_wires $eco_spef
+    read_spef $eco_spef
+    report_stage_timing eco_before_$round
 
-# ----------------------------------------------------------------------------
-# Repair and incremental routing
-# ----------------------------------------------------------------------------
-
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_remap
-# Sign-off read hold at the member inputs 17 ps below this stage's own
-# figure on the first ECO run, so the margin is 20 ps.
-repair_timing -hold -hold_margin 20
-detailed_placement
-check_placement
-global_route -end_incremental
-route_in_detail
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_remap
+    # Sign-off read hold at the member inputs 17 ps below this stage's own
+    # figure on the first ECO run, so the margin is 20 ps.
+    repair_timing -hold -hold_margin 20
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    route_in_detail
+}
 
 check_supplies
 save_stage eco
