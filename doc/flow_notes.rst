@@ -312,7 +312,9 @@ pin.
 
 The top's last setup misses show only on routed wires. An ECO stage
 extracts the routed top, repairs setup and hold on those parasitics with a
-hold margin of 20 ps, and routes the changed nets incrementally. Fill and
+hold margin of 20 ps, and routes the changed nets incrementally. It does so
+in two rounds, since the first round's hold buffers can lengthen a setup
+path once they are routed (a slice output by 41 ps on one run). Fill and
 decap cells of both flavours are placed after routing, and each level's GDS
 is merged from the routed DEF and the kit's cell layouts, the partition's
 layout included at the top. The SRAM has no layout in the kit.
