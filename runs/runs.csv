@@ -20,3 +20,13 @@ top_eco_1,caliban_dsk,final,5.7,0.0,8.3,0.0,,0,9266.5,69433,,120,timing ECO on t
 top_route_6,caliban_dsk,final,21.5,0.0,19.9,0.0,1480,0,9674.7,73043,,540,north strip 67.2 um (cuts 54% and 52%); 1.6 um M8 and M9; skew bound 25 ps; ECO hold margin 20 ps; outline 1307.232 x 163.392 um
 top_route_7,caliban_dsk,final,4.4,0.0,20.0,0.0,,0,9853.7,75593,,540,scan inputs and cfg_rst_n buffered at their pins; sign-off slack 36 of 36 and shift crossings bounded; scan input nets still unrepeated (5 ns slew)
 top_route_8,caliban_dsk,final,10.0,0.0,19.6,0.0,1480,0,10101.3,79690,,540,133 repeaters on the scan input nets; sign-off electrical 13 of 13 and slack 36 of 36
+lane_route_4,deskew_lane,final,116.1,0.0,10.4,0.0,,0,1523.4,9607,61.5,,leaf split driven from the parent net and clock layers held in the router; register clock spread 56 to 35 ps; clock-layer strays 2 to 0
+top_route_9,caliban_dsk,final,6.6,0.0,18.6,0.0,,0,9510.7,71395,,,same changes at the top; clock-layer strays 604 shapes on 48 nets to 33 on 4; flat skew 140.4 ps
+top_route_10,caliban_dsk,final,1.0,0.0,14.9,0.0,,0,9878.3,75857,,,router's tree tuning after the split at 25 ps; flat skew 134.9 ps; not kept
+lane_cts_5,deskew_lane,cts,,,,,,,,,,,SRAM clocks from tree depth 4; hold repair stopped at its buffer limit after 3333 buffers (RSZ-0060); not kept
+top_route_11,caliban_dsk,final,-27.1,-55.3,18.1,0.0,,0,9148.8,74698,,,abstract covered on M1 to M5 with the tree tuning; a status path from member 0 misses on a late launch clock; not kept
+top_route_12,caliban_dsk,final,4.8,0.0,19.9,0.0,,0,9246.9,76469,,,abstract covered on M1 to M5 without the tree tuning; router-rule check done in 1054 s with 2344 end-of-line keep-out markers at the partition pins; flat skew 123.0 ps; clock-layer strays 45 shapes on 6 nets
+top_route_13,caliban_dsk,final,-41.1,-46.4,15.9,0.0,,0,9981.4,76688,,,pins' own wires left out of the abstract; one ECO round of 12185 hold buffers lengthened a slice output path to -41.1 ps
+top_route_14,caliban_dsk,final,5.4,0.0,19.4,0.0,,0,10136.7,78557,,,two ECO rounds on extracted wires; flat skew 111.3 ps at SS and flat setup +7.3 ps; clock-layer strays 8 shapes on 1 net
+top_route_15,caliban_dsk,final,-147.0,-1772.1,15.3,0.0,,0,10471.8,83554,,,design repair in each ECO round for the slew of one long net; 5167 buffers in 5115 nets; not kept
+top_route_16,caliban_dsk,final,-135.8,-187.0,15.9,0.0,,0,10134.3,78528,,,strongest inverter on the long net instead (INVx13); slew still 0.82 ns and the slice output path worse; not kept
