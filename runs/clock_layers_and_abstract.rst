@@ -137,6 +137,23 @@ each ECO round buffered 5,115 nets and left setup at -147.0 ps
 (``top_route_15``). The strongest inverter alone (INVx13) left the slew at
 0.82 ns and setup at -135.8 ps (``top_route_16``). The item stays open.
 
+The whole sign-off run of ``top_route_14`` passed the router-rule check
+(0 markers, 2,052 s), port skew, levels and timing in both modes, and
+failed DRC with 121 markers of one rule in the 446 windows that the deck
+ran:
+
+.. code-block:: text
+
+   fail rule/V4.S.1-2-3: 121 of 'Min. spacing between V4 : 33nm' at (768.40, 96.13),
+        (773.00, 96.13), (538.86, 96.13) and 118 more
+
+Each lies on a partition's north pin. With the pin wire gone from the
+abstract, the top's router lands its M4-M5 via on the pin, beside the
+partition's own V4 cut under the pin, which the abstract does not show
+because it has no cut layers. The pin wire had kept the router off. The
+item stays open; a pin extended over its own wire, or the pin's V4 cut
+added to the abstract, would serve both checks and was not tried.
+
 6. IR drop
 ==========
 
