@@ -7,8 +7,8 @@
 Usage: power_sources.py FINAL_DEF OUTPUT_TOML
 
 Bumps of 16 um stand on a 50.4 um grid for each rail, VSS offset by half a
-pitch in both directions from VDD. Each bump feeds the rail's M9 strap under
-it at points 4 um apart along the strap.
+pitch in both directions from VDD. Each bump feeds every M9 strap of its rail
+whose centre lies under the pad, at points 4 um apart along the strap.
 """
 
 import re
@@ -61,17 +61,18 @@ def bumps(die, offset):
         y += PITCH
     return points
 
-# Each bump stands over the rail's nearest M9 strap, as the bump plan aligns
-# the pads with the mesh.
 def feed_points(die, straps, offset):
     points = []
     for bump_x, bump_y in bumps(die, offset):
-        x, y1, y2 = min(straps, key=lambda strap: abs(strap[0] - bump_x))
-        y = bump_y - PAD / 2
-        while y <= bump_y + PAD / 2:
-            if y1 <= y <= y2:
-                points.append((x, y))
-            y += STEP
+        under = [strap for strap in straps if abs(strap[0] - bump_x) <= PAD / 2]
+        if not under:
+            sys.exit(f"power_sources: no M9 strap under the bump at {bump_x:.3f} {bump_y:.3f}")
+        for x, y1, y2 in under:
+            y = bump_y - PAD / 2
+            while y <= bump_y + PAD / 2:
+                if y1 <= y <= y2:
+                    points.append((x, y))
+                y += STEP
     return points
 
 def main():

@@ -70,27 +70,52 @@ foreach box $open_boxes {
 # ----------------------------------------------------------------------------
 
 # Every fourth M7 track (4n) is reserved, so the M7 straps are one track
-# wide: VSS on 4n+1 and VDD on 4n+3, one pair in every 80 tracks (5.12 um).
-# They take vias onto the top's M6 straps and the partitions' M6 pins.
+# wide: VSS on 4n+1 and VDD on 4n+3, one pair in every 80 tracks (5.12 um)
+# outside the partitions. They take vias onto the top's M6 straps.
 set die_box [list $core_x1 $core_y1 $core_x2 $core_y2]
-draw_straps M7 {{VSS 1} {VDD 3}} 0 80 $die_box M6 VIA67
+set west $core_x1
+foreach box $lane_boxes {
+    lassign $box lane_x1 lane_y1 lane_x2 lane_y2
+    draw_straps M7 {{VSS 1} {VDD 3}} 0 80 [list $west $core_y1 $lane_x1 $core_y2] M6 VIA67
+    draw_straps M7 {{VSS 1} {VDD 3}} 0 80 [list $lane_x1 $lane_y2 $lane_x2 $core_y2] M6 VIA67
+    draw_straps M7 {{VSS 1} {VDD 3}} 0 80 [list $lane_x1 $core_y1 $lane_x2 $lane_y1] M6 VIA67
+    set west $lane_x2
+}
+draw_straps M7 {{VSS 1} {VDD 3}} 0 80 [list $west $core_y1 $core_x2 $core_y2] M6 VIA67
+
+# Over each partition a pair stands every 40 tracks (2.56 um), VSS on the
+# 4n+1 track nearest the partition's first VSS pin and VDD 22 tracks east,
+# so that each strap lands on a row of the partition's supply pins.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_tracks [[$design findTrackGrid $m7] getGridX]
+set m7_first [um [lindex $m7_tracks 0]]
+set m7_pitch [um [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]]
+foreach box $lane_boxes {
+    set nearest [expr {round(([lindex $box 0] + 1.6 - $m7_first) / $m7_pitch)}]
+    set track [expr {$nearest - (($nearest - 1) % 4)}]
+    if {$nearest - $track > 2} { incr track 4 }
+    draw_straps M7 {{VSS 0} {VDD 22}} $track 40 $box M6 VIA67
+}
 
 # ----------------------------------------------------------------------------
 # M8 and M9 mesh, the block's supply pins on M9
 # ----------------------------------------------------------------------------
 
-# M8 straps of 1.6 um, a pair every 10.08 um; M9 straps of 1.6 um, a pair
-# every 20.16 um. At 0.4 um the first routed top dropped 4.5% on VDD against
+# M8 straps of 1.44 um, a pair every 5.04 um, which keeps the 1 um that
+# wide M8 needs between straps; M9 straps of 1.6 um, a pair every 10.08 um. At 0.4 um the first routed top dropped 4.5% on VDD against
 # the top's 2%, with each bump's current spread along thin M9 (0.4 ohm a
-# square). Cuts onto the one-track M7 straps stand 0.12 um apart across the
-# M8 strap, and those between M8 and M9 0.228 um apart in both directions.
+# square). With M8 pairs every 10.08 um and M9 pairs every 20.16 um, the top's
+# own cells dropped 5.3% on VSS in the south strip and 2.8% on VDD in the north
+# rows of the centre, most of it along the one-track M7 straps up to M8 and
+# along M9 to the bumps. Cuts onto the M7 straps stand 0.12 um apart across
+# the M8 strap, and those between M8 and M9 0.228 um apart in both directions.
 set strap_cuts {}
-for {set step -6} {$step <= 6} {incr step} { lappend strap_cuts [expr {0.12 * $step}] }
-draw_straps M8 {{VSS 0} {VDD 63}} 0 126 $die_box M7 VIA78 1.6 $strap_cuts
+for {set step -5} {$step <= 5} {incr step} { lappend strap_cuts [expr {0.12 * $step}] }
+draw_straps M8 {{VSS 0} {VDD 32}} 0 63 $die_box M7 VIA78 1.44 $strap_cuts
 set mesh_cuts {}
 for {set across -3} {$across <= 3} {incr across} {
-    for {set along -3} {$along <= 3} {incr along} { lappend mesh_cuts [list [expr {0.228 * $across}] [expr {0.228 * $along}]] }
+    for {set along -2} {$along <= 2} {incr along} { lappend mesh_cuts [list [expr {0.228 * $across}] [expr {0.228 * $along}]] }
 }
-draw_straps M9 {{VSS 0} {VDD 126}} 0 252 $die_box M8 VIA89 1.6 $mesh_cuts 1
+draw_straps M9 {{VSS 0} {VDD 63}} 0 126 $die_box M8 VIA89 1.6 $mesh_cuts 1
 
 save_stage pdn
