@@ -111,9 +111,13 @@ if {$corner eq "SS"} {
     # Shapes are not grown into one another: merged, they closed the gaps
     # between the M5 pins at the edge, and the top's wires into the pins
     # then broke spacing to the obstruction. M6 keeps its drawn shapes, so
-    # that its reserved tracks stay free across the partition.
+    # that its reserved tracks stay free across the partition. Every pin is
+    # on M5, so M1 to M4 are covered to the edge: with an edge band there,
+    # the top's router landed M4 to M5 vias on the north pins beside the
+    # partition's own V4 cuts, which the abstract does not show.
     write_abstract_lef -bloat_factor 0 [file join $view_dir $block.lef]
-    cover_obstructions [file join $view_dir $block.lef] {M1 M2 M3 M4 M5} 0.3
+    cover_obstructions [file join $view_dir $block.lef] {M1 M2 M3 M4} 0.0
+    cover_obstructions [file join $view_dir $block.lef] {M5} 0.3
     write_verilog [file join $view_dir $block.v]
     save_stage views
 }
