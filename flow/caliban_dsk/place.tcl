@@ -128,8 +128,14 @@ foreach port [port_bits scan_in*] {
 }
 puts "scan repeaters: $repeaters"
 detailed_placement
+
+# With test_mode held at 0, its nets get no wire estimate and carry no slew,
+# so design repair passes them by, though one of them runs from the centre
+# to the west end of the south strip. Repair runs with test_mode free.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement
 estimate_parasitics -placement
