@@ -210,17 +210,28 @@ single vias at every crossing.
 
 The partition's grid has M1 and M2 rails, M5 straps of 0.12 um in pairs every
 5.4 um, and M6 straps one track wide, VSS on track 5n+1 and VDD on track 5n+4,
-a pair every 85 tracks (5.44 um). The M6 straps are the partition's supply
-pins. The SRAMs' M4 supply pins join the M5 straps that cross them.
+a pair every 85 tracks (5.44 um). The SRAMs' M4 supply pins join the M5
+straps that cross them. The partition's supply pins are pieces of its M6
+straps, 0.4 um long, every 2.56 um along each strap, with VDD 1.408 um east
+of VSS. They mark the points where the top lands its M7 straps, so that the
+partition's own drop counts the M6 between them. With whole straps as pins,
+the top's analysis applied each partition's 38 mW at the middle of every
+strap, 2.3 um of one-track M6 from the nearest cut, and read 14.9% there.
 
 The top's grid has M1 and M2 rails and M5 straps for its own cells, cut back
 0.5 um from the partitions, and M6 pairs with the partitions' phases in the
 strips, channels and centre, a pair every 40 tracks. One-track M7 straps, VSS
-on 4n+1 and VDD on 4n+3, a pair every 80 tracks (5.12 um), take vias onto the
-top's M6 straps and the partitions' M6 pins. M8 straps of 0.4 um (a pair
-every 10.08 um) and M9 straps of 0.4 um (a pair every 20.16 um, three by
-three cuts 0.114 um apart) form the mesh, and the M9 straps are the block's
-supply pins.
+on 4n+1 and VDD on 4n+3, take vias onto the top's M6 straps, a pair every 80
+tracks (5.12 um) outside the partitions. Over each partition a pair stands
+every 40 tracks, VSS on the 4n+1 track nearest the partition's first VSS
+pin and VDD 22 tracks east, so that every strap lands on a row of the
+partition's pins, at most 0.128 um from their centres. M8 straps of 1.44 um
+(a pair every 5.04 um, which keeps the 1 um that wide M8 needs between
+straps) and M9 straps of 1.6 um (a pair every 10.08 um) form the mesh, and
+the M9 straps are the block's supply pins. With M8 pairs every 10.08 um and
+M9 pairs every 20.16 um, the top's own cells dropped 5.3% on VSS in the
+south strip and 2.8% on VDD in the north rows of the centre, most of it on
+the one-track M7 straps up to M8 and along M9 to the bumps.
 
 6. Scan
 =======
@@ -299,16 +310,26 @@ crowded the middle of the centre.
 The partition's abstract is written without growing its shapes into one
 another. Grown, they closed the gaps between the M5 pins at the edge, and
 the top's wires into the pins broke spacing to the obstruction (74 router
-violations). The drawn shapes on M1 to M5 that lie more than 0.3 um inside
-the edge are then replaced by one obstruction on each layer, while the
-shapes in the edge band and all of M6 stay as drawn, so that the pins stay
-open and the reserved M6 tracks stay free. With 383,678 drawn obstructions
+violations). The drawn shapes on M5 that lie more than 0.3 um inside the
+edge are then replaced by one obstruction, while the shapes in the edge
+band and all of M6 stay as drawn, so that the pins stay open and the
+reserved M6 tracks stay free. M1 to M4 are covered to the edge, since every
+pin is on M5: with the edge band open there too, the top's router landed
+M4 to M5 vias on the north pins beside the partition's own V4 cuts, which
+the abstract does not show, and the GDS broke the V4 spacing rule at 121
+places. With 383,678 drawn obstructions
 the router-rule check of the top did not finish in 90 minutes, and the
 top's router ran wires over the partitions on M4 and M5 between the
 partition's own shapes. The short wire that runs on from each pin into the
 partition is left out of the obstruction, since it is the pin's own net and
 would stand in the end-of-line keep-out of the top wire that lands on the
 pin.
+
+The flow holds ``test_mode`` at 0, so its nets get no wire estimate and
+carry no slew, and design repair passed by one of them that runs from the
+centre to the west end of the south strip (1.061 ns of slew at sign-off
+against 0.32 ns). The top's last wire estimate and design repair after
+placement run with ``test_mode`` free.
 
 The top's last setup misses show only on routed wires. An ECO stage
 extracts the routed top, repairs setup and hold on those parasitics with a
@@ -325,7 +346,7 @@ layout included at the top. The SRAM has no layout in the kit.
 The partition is fed over its M6 supply pins, where the top's M7 straps
 cross them. The top is fed at M9 from bumps of 16 um on a 50.4 um grid for
 each rail, VSS offset from VDD by half a pitch in both directions, each bump
-over the rail's nearest M9 strap and feeding it at points 4 um apart.
+feeding every M9 strap of its rail under the pad at points 4 um apart.
 ``scripts/power_sources.py`` writes these points into
 ``signoff/caliban_dsk.power.toml`` from the top's final DEF (``make
 power-sources``). Each SRAM counts with 3.5 mW, and each partition with its
