@@ -112,6 +112,46 @@ foreach box $lane_boxes {
 set strap_cuts {}
 for {set step -5} {$step <= 5} {incr step} { lappend strap_cuts [expr {0.12 * $step}] }
 draw_straps M8 {{VSS 0} {VDD 32}} 0 63 $die_box M7 VIA78 1.44 $strap_cuts
+
+# The south strip is too low for an M8 strap of each net to cross its M7
+# straps whole, and the first VSS strap lies over their ends: without cuts
+# there, the west end of the strip dropped 17.7% on VSS. Where an M7 strap
+# ends under an M8 strap of its net, it takes the cuts that fit in both.
+set m8_layer [[ord::get_db_tech] findLayer M8]
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set via78 [[ord::get_db_tech] findVia VIA78]
+set end_cuts 0
+foreach net_name {VSS VDD} {
+    set net [$design findNet $net_name]
+    set m7_shapes {}
+    set m8_shapes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            if {[$box getTechLayer] eq $m7_layer} { lappend m7_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+            if {[$box getTechLayer] eq $m8_layer} { lappend m8_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach m7 $m7_shapes {
+        lassign $m7 x1 y1 x2 y2
+        set x [expr {($x1 + $x2) / 2}]
+        foreach m8 $m8_shapes {
+            lassign $m8 sx1 sy1 sx2 sy2
+            if {$x < $sx1 || $x > $sx2 || $y2 <= $sy1 || $y1 >= $sy2} continue
+            if {$y1 <= $sy1 && $y2 >= $sy2} continue
+            set middle [expr {($sy1 + $sy2) / 2}]
+            foreach cut $strap_cuts {
+                set y [expr {$middle + [dbu $cut]}]
+                if {$y - [dbu 0.027] < $y1 || $y + [dbu 0.027] > $y2} continue
+                if {$y - [dbu 0.020] < $sy1 || $y + [dbu 0.020] > $sy2} continue
+                odb::dbSBox_create $swire $via78 $x $y STRIPE
+                incr end_cuts
+            }
+        }
+    }
+}
+puts "straps: $end_cuts cuts between M7 strap ends and M8"
 set mesh_cuts {}
 for {set across -3} {$across <= 3} {incr across} {
     for {set along -2} {$along <= 2} {incr along} { lappend mesh_cuts [list [expr {0.228 * $across}] [expr {0.228 * $along}]] }
