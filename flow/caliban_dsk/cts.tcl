@@ -36,6 +36,75 @@ separate_leaf_loads BUFx4_ASAP7_75t_L
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Late gated branches
+# ----------------------------------------------------------------------------
+
+# The tree builder balances a gated branch only down to its gate, and the
+# buffer that takes a gate's pin off a tree net adds a stage. On one run a
+# gated group came 18 ps after every register without a gate, and the skew
+# across the hierarchy read 138.1 ps against 120. Where a gate's registers
+# are clocked more than 10 ps after the latest register without a gate, and
+# such a buffer drives the gate, the buffer is driven from one level higher.
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf* [$inst getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend pins {*}[registers_below [$output getNet]] }
+            }
+        } else {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+proc latest_arrival {pins} {
+    set latest -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} { set latest [expr {max($latest, $arrival)}] }
+    }
+    return $latest
+}
+
+estimate_parasitics -placement
+set gated {}
+set gate_arrivals {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set names [registers_below [[$inst findITerm GCLK] getNet]]
+    if {[llength $names] == 0} continue
+    set pins [get_pins $names]
+    foreach pin $pins { dict set gated [get_full_name $pin] 1 }
+    lappend gate_arrivals [list $inst [latest_arrival $pins]]
+}
+set ungated {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[dict exists $gated [get_full_name $pin]]} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "deskew_lane"} continue
+    lappend ungated $pin
+}
+set ungated_latest [latest_arrival $ungated]
+set hoisted 0
+foreach entry $gate_arrivals {
+    lassign $entry gate arrival
+    if {$arrival <= $ungated_latest + 10.0} continue
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_split_* [[$driver getInst] getName]]} continue
+    set input [[$driver getInst] findITerm A]
+    set source [parent_clock_net [$input getNet]]
+    if {$source eq [$input getNet]} continue
+    $input disconnect
+    $input connect $source
+    incr hoisted
+    puts [format "late gate: %s at %.1f ps, latest without a gate %.1f ps" [$gate getName] $arrival $ungated_latest]
+}
+puts "late gates: $hoisted buffers driven from one level higher"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

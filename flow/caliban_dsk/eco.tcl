@@ -18,15 +18,16 @@ pad_wide_cells 6 1
 run_hook eco
 
 # ----------------------------------------------------------------------------
-# Repair on the extracted routes, two rounds
+# Repair on the extracted routes, three rounds
 # ----------------------------------------------------------------------------
 
 # The last misses after routing are on paths that only the routed wires
 # show, so each round reads the extracted parasitics of the routed database,
-# repairs and routes the changed nets again. The second round catches the
-# setup paths that the first round's hold buffers lengthened once routed
-# (slice outputs, 41 ps on one run).
-foreach round {1 2} {
+# repairs and routes the changed nets again. The later rounds catch the
+# setup paths that the hold buffers of the round before lengthened once
+# routed (slice outputs, 41 ps on one run, and 0.8 ps after two rounds on
+# another).
+foreach round {1 2 3} {
     set eco_spef [file join $build_dir eco_input_$round.spef]
     extract_wires $eco_spef
     read_spef $eco_spef
