@@ -30,3 +30,9 @@ top_route_13,caliban_dsk,final,-41.1,-46.4,15.9,0.0,,0,9981.4,76688,,,pins' own 
 top_route_14,caliban_dsk,final,5.4,0.0,19.4,0.0,,0,10136.7,78557,,,two ECO rounds on extracted wires; flat skew 111.3 ps at SS and flat setup +7.3 ps; clock-layer strays 8 shapes on 1 net
 top_route_15,caliban_dsk,final,-147.0,-1772.1,15.3,0.0,,0,10471.8,83554,,,design repair in each ECO round for the slew of one long net; 5167 buffers in 5115 nets; not kept
 top_route_16,caliban_dsk,final,-135.8,-187.0,15.9,0.0,,0,10134.3,78528,,,strongest inverter on the long net instead (INVx13); slew still 0.82 ns and the slice output path worse; not kept
+lane_route_6,deskew_lane,final,116.7,0.0,11.6,0.0,,0,1523.4,9621,61.5,,supply pins as 0.4 um pieces of the M6 straps every 2.56 um; SIGNOFF PASS setup +123.0 ps hold +11.6 ps; IR 0.90%
+top_route_17,caliban_dsk,final,14.7,0.0,20.1,0.0,1502,0,9579.5,72960,,,supply pins at the via points; M7 pairs every 2.56 um over the partitions; M8 every 5.04 um and M9 every 10.08 um; abstract M1 to M4 covered to the edge; test_mode free in the last placement repair (estimate still held); slew 0.564 ns at SS
+top_route_18,caliban_dsk,final,19.9,0.0,20.1,0.0,1189,0,9968.1,76360,,,test_mode free for the wire estimate too: no slew violation; IR 1.42% VDD and 17.7% VSS at the west end of the south strip; DRC pass in 446 windows; flat skew 138.1 ps
+top_route_19,caliban_dsk,route,-6.9,-35.0,10.8,0.0,1502,0,8878.9,63337,,1285,south-strip M7 straps run 10.08 um over the partitions; 100 nets touch another net's metal in the routed database and extraction stops (RCX-0577); not kept
+top_route_20,caliban_dsk,final,19.9,0.0,20.1,0.0,1189,0,9968.1,76360,,,cuts between M7 strap ends and the M8 straps over them (7176); placement and routing as top_route_18; IR 1.62% VDD and 1.83% VSS
+top_route_21,caliban_dsk,final,5.6,0.0,19.8,0.0,1440,0,9324.7,77011,,,late gated branch driven from one level higher and a third ECO round; flat skew 108.2 ps SS and 63.7 ps FF; flat +6.2/+27.8 ps SS
