@@ -228,7 +228,10 @@ pin and VDD 22 tracks east, so that every strap lands on a row of the
 partition's pins, at most 0.128 um from their centres. M8 straps of 1.44 um
 (a pair every 5.04 um, which keeps the 1 um that wide M8 needs between
 straps) and M9 straps of 1.6 um (a pair every 10.08 um) form the mesh, and
-the M9 straps are the block's supply pins. With M8 pairs every 10.08 um and
+the M9 straps are the block's supply pins. Where an M7 strap ends under an
+M8 strap of its net, as in the south strip, which is too low for an M8
+strap of each net to cross its straps whole, it takes the cuts that fit in
+both. With M8 pairs every 10.08 um and
 M9 pairs every 20.16 um, the top's own cells dropped 5.3% on VSS in the
 south strip and 2.8% on VDD in the north rows of the centre, most of it on
 the one-track M7 straps up to M8 and along M9 to the bumps.
@@ -289,6 +292,11 @@ buffer is driven from the net one level up, in place of the net's own
 driver. The tree builder hangs clock gates high to allow for the tree
 behind them, and a buffer added below them made the gated transport stages
 at the top about 40 ps late, which stretched the skew across the hierarchy.
+Where a gate's registers at the top are still clocked more than 10 ps after
+the latest top register without a gate, the buffer in front of the gate is
+driven from one more level up. On the last run this took one group of
+member 5's status stage from 18 ps behind to within the rest, and the skew
+across the hierarchy from 138.1 ps to 108.2 ps at SS.
 
 The routing stages walk from the clock ports through buffers and clock
 gates and list every net above the leaf level, and the router is held to
@@ -334,8 +342,9 @@ placement run with ``test_mode`` free.
 The top's last setup misses show only on routed wires. An ECO stage
 extracts the routed top, repairs setup and hold on those parasitics with a
 hold margin of 20 ps, and routes the changed nets incrementally. It does so
-in two rounds, since the first round's hold buffers can lengthen a setup
-path once they are routed (a slice output by 41 ps on one run). Fill and
+in three rounds, since each round's hold buffers can lengthen a setup path
+once they are routed (a slice output by 41 ps on one run, and by 0.8 ps
+past zero after the second round on another). Fill and
 decap cells of both flavours are placed after routing, and each level's GDS
 is merged from the routed DEF and the kit's cell layouts, the partition's
 layout included at the top. The SRAM has no layout in the kit.
