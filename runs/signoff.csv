@@ -16,15 +16,15 @@ caliban_dsk,timed_endpoints,44802
 caliban_dsk,wire_length_um,1.49262e+06
 deskew_lane,bench_latency_cycles,12
 deskew_lane,bench_words_per_16_cycles,15
-deskew_lane,cell_area_um2,1523.36
+deskew_lane,cell_area_um2,1523.42
 deskew_lane,core_area_um2,11694.8
 deskew_lane,die_area_um2,12069.8
 deskew_lane,excepted_endpoints,0
 deskew_lane,exceptions,4
-deskew_lane,hold_slack_ns,0.009953
+deskew_lane,hold_slack_ns,0.011598
 deskew_lane,period_ns,0.709
-deskew_lane,power_mw,37.9861
-deskew_lane,setup_slack_ns,0.123098
+deskew_lane,power_mw,37.9828
+deskew_lane,setup_slack_ns,0.122972
 deskew_lane,synth_cells,5691
 deskew_lane,timed_endpoints,12018
-deskew_lane,wire_length_um,77864.7
+deskew_lane,wire_length_um,77845.8
