@@ -95,7 +95,7 @@ IR drop, flat figures from ``make flat-timing``).
    ================================  ===============  ===============
    setup / hold, flow final          +5.4 / +19.4 ps  +5.6 / +19.8 ps
    router violations                 0                0
-   IR drop VDD / VSS, top            14.9% / 15.4%    1.62% / 1.83%
+   IR drop VDD / VSS, top            14.9% / 15.4%    1.69% / 1.21%
    IR drop, partition                0.59%            0.90%
    DRC of the merged GDS             121 markers      pass
    worst slew, SS                    1.061 ns         in limit
@@ -104,10 +104,10 @@ IR drop, flat figures from ``make flat-timing``).
    clock-layer strays, top           8 on 1 net       35 on 4 nets
    ================================  ===============  ===============
 
-The IR-drop figures come from ``top_route_20``, which has the grid and
-routing of ``top_route_21`` less the late-gate change, and the DRC pass from
-``top_route_18``. The whole sign-off run on ``top_route_21`` is in
-runs/signoff.csv.
+The sign-off figures come from the whole sign-off run on ``top_route_21``,
+whose main figures are in runs/signoff.csv. On ``top_route_20``, the same
+grid without the late-gate change, the drop was 1.62% on VDD and 1.83% on
+VSS.
 
 8. Left open
 ============

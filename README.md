@@ -18,15 +18,17 @@ registers over them.
 ## Status
 
 The design is **not signed off**. The partition passed its whole sign-off
-run (SIGNOFF PASS) on its routed layout. The top's whole sign-off run passed
-26 items, among them the router-rule check, port skew, levels, timing in
-both modes at every corner, LVS, equivalence, gate-level simulation and
-mutants, and ended SIGNOFF FAIL on DRC (121 V4 spacing markers at the
-partitions' north pins, listed in `signoff/pending` since), with IR drop and
-the slew of one net open. The RTL is frozen (last section). Figures come
-from the runs named in the table, on the RTL of commit `18122d6` and the
-layout scripts of commit `d5d17cf`; runs/runs.csv, runs/routing.rst and
-runs/clock_layers_and_abstract.rst give the history.
+run (SIGNOFF PASS). The top's whole sign-off run passed 28 checks, among them
+DRC of the merged GDS, IR drop, the router-rule check, timing, slew and load
+in both modes at every corner, LVS, equivalence, gate-level simulation and
+mutants, and ended SIGNOFF FAIL on the one check `levels`, because the
+partition's passing run that it needs had been written to another folder.
+Run again with `--only levels` after the partition's run in its own folder, that check passed. The item 7 clock-layer rule still misses at the top (listed in
+`signoff/pending`). The RTL is frozen (last section). Figures come from the
+runs named in the table, on the RTL of commit `18122d6` and the layout
+scripts of commit `a99b91b`; runs/runs.csv, runs/routing.rst,
+runs/clock_layers_and_abstract.rst and runs/supply_pins_and_skew.rst give the
+history.
 
 Targets of the specification against measured results:
 
@@ -34,25 +36,25 @@ Targets of the specification against measured results:
 |---|---|---|---|
 | sustained throughput per member | >= 15 words in 16 cycles | 15.000 | sign-off bench, `+test=workload` |
 | latency, member pins to slice outputs | <= 16 cycles | 12 | same run |
-| partition sign-off, all modes and corners | SIGNOFF PASS | PASS: setup +123.1 ps, hold +10.0 ps | `signoff run signoff/deskew_lane.toml` |
-| top setup, hold, slew and load, all modes and corners | >= 0, within limits | slack 36 of 36 (setup +12.6 ps, hold +16.6 ps); electrical 7 of 13, one net over the slew limit (1.061 ns at SS against 0.32 ns) | `signoff run signoff/caliban_dsk.toml` |
-| flat setup and hold, both levels with parasitics | >= 0 | SS +7.3 / +28.8 ps, FF +209.4 / +10.7 ps | `make flat-timing` |
-| clock skew across the hierarchy | <= 120 ps | 111.3 ps SS, 62.1 ps FF (spread of clk latency over all register and SRAM clock pins) | `make flat-timing` |
+| partition sign-off, all modes and corners | SIGNOFF PASS | PASS: setup +123.0 ps, hold +11.6 ps | `signoff run signoff/deskew_lane.toml` |
+| top setup, hold, slew and load, all modes and corners | >= 0, within limits | slack 36 of 36 (setup +6.6 ps, hold +18.5 ps); electrical 13 of 13 | `signoff run signoff/caliban_dsk.toml` |
+| flat setup and hold, both levels with parasitics | >= 0 | SS +6.2 / +27.8 ps, FF +210.8 / +11.6 ps | `make flat-timing` |
+| clock skew across the hierarchy | <= 120 ps | 108.2 ps SS, 63.7 ps FF (spread of clk latency over all register and SRAM clock pins) | `make flat-timing` |
 | partition utilization | 62% | 61.5% routed | `make check-targets` |
 | channels between partitions | <= 12 um | 10.8 um | `make check-targets` |
 | SLVT share | <= 35% of cells | 0% at every level | `make check-targets` |
-| item 7 rules on the final DEFs | 0 violations | padding, reserved M6 (traced west to east) and M7, partition clock layers: 0; top clock layers: 8 wire shapes on one net | `make check-rules` (miss) |
-| north strip wires at the widest cut | <= 70% of M4 and M6 tracks | 54% west, 52% east | top placement log |
-| static IR drop | 1% partition, 2% top | partition 0.59%; top 14.9% VDD and 15.4% VSS at the node where a partition's power is applied; the top's own cells 2.75% VDD and 5.26% VSS | sign-off `ir` (open) |
+| item 7 rules on the final DEFs | 0 violations | padding, reserved M6 (traced west to east) and M7, partition clock layers: 0; top clock layers: 35 wire shapes on 4 nets | `make check-rules` (miss) |
+| north strip wires at the widest cut | <= 70% of M4 and M6 tracks | 56% west, 52% east | top placement log |
+| static IR drop | 1% partition, 2% top | partition 0.90%; top 1.69% VDD, 1.21% VSS | sign-off `ir` |
 | router violations | 0 | 0 at both levels | `make check-flow-results` |
-| DRC of the merged GDS | no class beyond a stock block's | partition pass; top 121 V4 spacing markers in 446 of 2,227 windows | sign-off `drc` (open) |
-| router-rule check of the routed wires | no marker | partition pass; top pass, 0 markers | sign-off `routing` |
+| DRC of the merged GDS | no class beyond a stock block's | pass at both levels (top: 446 of 2,227 windows) | sign-off `drc` |
+| router-rule check of the routed wires | no marker | pass at both levels, 0 markers | sign-off `routing` |
 | equivalence, routed netlists against RTL | proved | both levels EQUIVALENT | `make equivalence` |
 | scan shift through every chain | all chains | 4 of 4 partition, 16 of 16 top | `make check-scan` |
 | control outputs known after reset, four-state | all | pass on synthesized and routed netlists | `make check-reset-x` |
 | coverage, lines and branches | >= 90% | 100% and 100% at both levels (one exclusion) | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | top 29 / 20, partition 28 / 18 | sign-off `mutants` |
-| cells, partition / top's own | estimates 30,000 / 37,000 | 9,607 / 78,557 routed (5,695 / 28,643 synthesized) | `make gds` |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | sign-off `mutants` |
+| cells, partition / top's own | estimates 30,000 / 37,000 | 9,621 / 77,011 routed (5,691 / 28,643 synthesized) | `make gds` |
 
 ## Use
 
@@ -89,15 +91,16 @@ Closed: specification and interface, review table, RTL at full size,
 reference model and testbench (with a run for the release at the backlog
 bound), constraints by mode, synthesis, floorplans sized from the routed
 partition and the measured north-strip wires, power grids with reserved
-tracks and a mesh to M9, scan swap, stitching and port gating, clock trees
-with the skew across the hierarchy within its target, routing of both
-levels without violations, the top's timing ECO, GDS, hand-off views,
-partition sign-off, and the top's router-rule check, port skew, levels and
-flat timing.
+tracks, partition supply pins at the top's via points and a mesh to M9,
+scan swap, stitching and port gating, clock trees with the skew across the
+hierarchy within its target, routing of both levels without violations,
+the top's timing ECO, GDS, hand-off views, partition sign-off, and at the
+top DRC, IR drop, slew and load, the router-rule check, port skew and flat
+timing.
 
-Open, each with its figure in `signoff/pending`: the top's IR drop, DRC (V4
-spacing at the partitions' pins) and the slew of one configuration net, and
-the clock-layer rule on 8 wire shapes of one top clock net.
+Open: the clock-layer rule on 35 wire shapes of 4 top clock nets (listed in
+`signoff/pending` with its figure), and six surviving mutants (four of the
+partition, two of the top), whose reasons are in tb/README.rst.
 
 ## RTL freeze
 
