@@ -9,7 +9,7 @@ caliban_dsk,exceptions,33
 caliban_dsk,hold_slack_ns,0.01848
 caliban_dsk,max_delays_ns,12.127
 caliban_dsk,period_ns,0.709
-caliban_dsk,power_mw,60.4341
+caliban_dsk,power_mw,364.297
 caliban_dsk,setup_slack_ns,0.006599
 caliban_dsk,synth_cells,28635
 caliban_dsk,timed_endpoints,44802

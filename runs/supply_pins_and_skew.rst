@@ -109,7 +109,30 @@ whose main figures are in runs/signoff.csv. On ``top_route_20``, the same
 grid without the late-gate change, the drop was 1.62% on VDD and 1.83% on
 VSS.
 
-8. Left open
+8. Sign-off
+===========
+
+The partition's whole run ended SIGNOFF PASS. The top's first whole run on
+``top_route_21`` passed 28 checks and failed ``levels``, which found no run
+of the partition in its own folder, since that run had been written
+elsewhere. After the partition's run in its own folder, the top's second
+whole run passed. Lines of its output:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 628 s
+   PASS  slack        36 of 36 items passed, 629 s
+   PASS  ir           2 of 2 items passed, 1714 s
+   PASS  routing      6 of 6 items passed, 1975 s
+   PASS  mutants      2 of 2 items passed, 2492 s
+   PASS  drc          3 of 3 items passed, 3530 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS caliban_dsk: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The deck ran on 446 of the die's 2,227 windows, as the sign-off command
+draws them.
+
+9. Left open
 ============
 
 Global routing of the top still ends with about 1,400 tracks of overflow in

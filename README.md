@@ -17,18 +17,17 @@ registers over them.
 
 ## Status
 
-The design is **not signed off**. The partition passed its whole sign-off
-run (SIGNOFF PASS). The top's whole sign-off run passed 28 checks, among them
-DRC of the merged GDS, IR drop, the router-rule check, timing, slew and load
-in both modes at every corner, LVS, equivalence, gate-level simulation and
-mutants, and ended SIGNOFF FAIL on the one check `levels`, because the
-partition's passing run that it needs had been written to another folder.
-Run again with `--only levels` after the partition's run in its own folder, that check passed. The item 7 clock-layer rule still misses at the top (listed in
+Both levels are signed off by the sign-off command: the partition and the
+top each passed a whole sign-off run (SIGNOFF PASS), the top with DRC of
+the merged GDS, IR drop, the router-rule check, timing, slew and load in
+both modes at every corner, LVS, equivalence, gate-level simulation,
+mutants and the levels check among its 29 checks. Of the project's own
+checks, the item 7 clock-layer rule still misses at the top (listed in
 `signoff/pending`). The RTL is frozen (last section). Figures come from the
 runs named in the table, on the RTL of commit `18122d6` and the layout
 scripts of commit `a99b91b`; runs/runs.csv, runs/routing.rst,
-runs/clock_layers_and_abstract.rst and runs/supply_pins_and_skew.rst give the
-history.
+runs/clock_layers_and_abstract.rst and runs/supply_pins_and_skew.rst give
+the history.
 
 Targets of the specification against measured results:
 
@@ -37,7 +36,7 @@ Targets of the specification against measured results:
 | sustained throughput per member | >= 15 words in 16 cycles | 15.000 | sign-off bench, `+test=workload` |
 | latency, member pins to slice outputs | <= 16 cycles | 12 | same run |
 | partition sign-off, all modes and corners | SIGNOFF PASS | PASS: setup +123.0 ps, hold +11.6 ps | `signoff run signoff/deskew_lane.toml` |
-| top setup, hold, slew and load, all modes and corners | >= 0, within limits | slack 36 of 36 (setup +6.6 ps, hold +18.5 ps); electrical 13 of 13 | `signoff run signoff/caliban_dsk.toml` |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS: setup +6.6 ps, hold +18.5 ps; electrical 13 of 13 | `signoff run signoff/caliban_dsk.toml` |
 | flat setup and hold, both levels with parasitics | >= 0 | SS +6.2 / +27.8 ps, FF +210.8 / +11.6 ps | `make flat-timing` |
 | clock skew across the hierarchy | <= 120 ps | 108.2 ps SS, 63.7 ps FF (spread of clk latency over all register and SRAM clock pins) | `make flat-timing` |
 | partition utilization | 62% | 61.5% routed | `make check-targets` |
