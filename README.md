@@ -69,7 +69,7 @@ equivalence, scan, reset and flat-timing checks with their bad inputs, and
 `signoff run --early` on both placed levels. A check whose miss is listed in
 `signoff/pending` is reported as a listed miss. The run ends with a line
 `ci: N passed, N listed misses, N failed`. On a clean clone of commit
-`3caa550` it took 31 minutes and ended with 21 passed, 0 listed misses and
+`7ce15ca` it took 22 minutes and ended with 21 passed, 0 listed misses and
 0 failed.
 
 `make gds views handoff` builds both levels to GDS and collects the
