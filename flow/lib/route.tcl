@@ -31,8 +31,8 @@ proc repair_on_global_route {hold_margin} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-proc route_in_detail {} {
-    detailed_route -output_drc [file join $::report_dir route.drc.rpt] -verbose 1
+proc route_in_detail {args} {
+    detailed_route -output_drc [file join $::report_dir route.drc.rpt] -verbose 1 {*}$args
     set violations [detailed_route_num_drvs]
     puts "router violations: $violations"
     return $violations
