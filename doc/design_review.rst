@@ -77,7 +77,7 @@ Table 2 gives the cases of the later review that held for the plan.
    LR-3  a configuration reset alone clears the bank while the core is  the held bank and the handshake are kept through a configuration       ``reset`` (``cfg_rst_n`` alone during a pending commit)
          copying it, so a mix of old and reset values is applied        reset until the core has answered; bank writes and commits are
                                                                         answered busy until then
-   LR-4  the top's IR-drop run has no load for the partitions           the top's power run counts each partition with its own measured power  the top's IR-drop run in sign-off (1.69% on VDD, 1.21% on VSS
+   LR-4  the top's IR-drop run has no load for the partitions           the top's power run counts each partition with its own measured power  the top's IR-drop run in sign-off (1.69% on VDD, 1.85% on VSS
                                                                         and 14 mW of SRAM, fed at its M6 supply connections                    on ``top_route_21``)
    LR-5  read answers are one word longer than the requests, so a ring  every request carries its data word, and the answer replaces it word   ``config`` (back-to-back reads and writes)
          that cannot stall overflows                                    for word with a fixed delay of 3 cycles

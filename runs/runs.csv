@@ -35,5 +35,5 @@ top_route_17,caliban_dsk,final,14.7,0.0,20.1,0.0,1502,0,9579.5,72960,,,supply pi
 top_route_18,caliban_dsk,final,19.9,0.0,20.1,0.0,1189,0,9968.1,76360,,,test_mode free for the wire estimate too: no slew violation; IR 1.42% VDD and 17.7% VSS at the west end of the south strip; DRC pass in 446 windows; flat skew 138.1 ps
 top_route_19,caliban_dsk,route,-6.9,-35.0,10.8,0.0,1502,0,8878.9,63337,,1285,south-strip M7 straps run 10.08 um over the partitions; 100 nets touch another net's metal in the routed database and extraction stops (RCX-0577); not kept
 top_route_20,caliban_dsk,final,19.9,0.0,20.1,0.0,1189,0,9968.1,76360,,,cuts between M7 strap ends and the M8 straps over them (7176); placement and routing as top_route_18; IR 1.62% VDD and 1.83% VSS
-top_route_21,caliban_dsk,final,5.6,0.0,19.8,0.0,1440,0,9324.7,77011,,,late gated branch driven from one level higher and a third ECO round; flat skew 108.2 ps SS and 63.7 ps FF; flat +6.2/+27.8 ps SS; IR 1.69% VDD and 1.21% VSS
+top_route_21,caliban_dsk,final,5.6,0.0,19.8,0.0,1440,0,9324.7,77011,,,late gated branch driven from one level higher and a third ECO round; flat skew 108.2 ps SS and 63.7 ps FF; flat +6.2/+27.8 ps SS; IR 1.69% VDD and 1.85% VSS
 top_route_22,caliban_dsk,final,1.8,0.0,20.0,0.0,1440,0,9302.3,76709,,,non-leaf clock nets routed first without timing in the detailed route; 0 clock shapes off M6 and M7; whole sign-off not run

@@ -95,7 +95,7 @@ IR drop, flat figures from ``make flat-timing``).
    ================================  ===============  ===============
    setup / hold, flow final          +5.4 / +19.4 ps  +5.6 / +19.8 ps
    router violations                 0                0
-   IR drop VDD / VSS, top            14.9% / 15.4%    1.69% / 1.21%
+   IR drop VDD / VSS, top            14.9% / 15.4%    1.69% / 1.85%
    IR drop, partition                0.59%            0.90%
    DRC of the merged GDS             121 markers      pass
    worst slew, SS                    1.061 ns         in limit

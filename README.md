@@ -17,17 +17,19 @@ registers over them.
 
 ## Status
 
-Both levels are signed off by the sign-off command: the partition and the
-top each passed a whole sign-off run (SIGNOFF PASS), the top with DRC of
-the merged GDS, IR drop, the router-rule check, timing, slew and load in
-both modes at every corner, LVS, equivalence, gate-level simulation,
-mutants and the levels check among its 29 checks. Of the project's own
-checks, the item 7 clock-layer rule still misses at the top (listed in
-`signoff/pending`). The RTL is frozen (last section). Figures come from the
-runs named in the table, on the RTL of commit `18122d6` and the layout
-scripts of commit `a99b91b`; runs/runs.csv, runs/routing.rst,
-runs/clock_layers_and_abstract.rst and runs/supply_pins_and_skew.rst give
-the history.
+The partition and the top each passed a whole sign-off run (SIGNOFF PASS)
+on the layout scripts of commit `a99b91b`, the top with DRC of the merged
+GDS, IR drop, the router-rule check, timing, slew and load in both modes at
+every corner, LVS, equivalence, gate-level simulation, mutants and the
+levels check among its 29 checks. Those were two runs on one build, not yet
+one `make signoff` from a clean checkout. Since then the top's detailed
+route takes its non-leaf clock nets first (commit `c164931`, run
+`top_route_22`), which clears the item 7 clock-layer rule; that layout has
+not had a whole sign-off run, and its flow setup slack is +1.8 ps against
++5.6 ps before. The design is therefore not signed off at its last commit.
+The RTL is frozen (last section). Sign-off figures below come from the runs
+on `a99b91b`, rule and flow figures from `top_route_22`; runs/runs.csv and
+the run records in runs/ give the history.
 
 Targets of the specification against measured results:
 
@@ -36,15 +38,15 @@ Targets of the specification against measured results:
 | sustained throughput per member | >= 15 words in 16 cycles | 15.000 | sign-off bench, `+test=workload` |
 | latency, member pins to slice outputs | <= 16 cycles | 12 | same run |
 | partition sign-off, all modes and corners | SIGNOFF PASS | PASS: setup +123.0 ps, hold +11.6 ps | `signoff run signoff/deskew_lane.toml` |
-| top sign-off, all modes and corners | SIGNOFF PASS | PASS: setup +6.6 ps, hold +18.5 ps; electrical 13 of 13 | `signoff run signoff/caliban_dsk.toml` |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS on `a99b91b`: setup +6.6 ps, hold +18.5 ps; electrical 13 of 13; not rerun on `top_route_22` (flow setup +1.8 ps, hold +20.0 ps) | `signoff run signoff/caliban_dsk.toml` |
 | flat setup and hold, both levels with parasitics | >= 0 | SS +6.2 / +27.8 ps, FF +210.8 / +11.6 ps | `make flat-timing` |
 | clock skew across the hierarchy | <= 120 ps | 108.2 ps SS, 63.7 ps FF (spread of clk latency over all register and SRAM clock pins) | `make flat-timing` |
 | partition utilization | 62% | 61.5% routed | `make check-targets` |
 | channels between partitions | <= 12 um | 10.8 um | `make check-targets` |
 | SLVT share | <= 35% of cells | 0% at every level | `make check-targets` |
-| item 7 rules on the final DEFs | 0 violations | padding, reserved M6 (traced west to east) and M7, partition clock layers: 0; top clock layers: 35 wire shapes on 4 nets | `make check-rules` (miss) |
+| item 7 rules on the final DEFs | 0 violations | 0 at both levels (`top_route_22`: padding, reserved M6 traced west to east, reserved M7, clock layers) | `make check-rules` |
 | north strip wires at the widest cut | <= 70% of M4 and M6 tracks | 56% west, 52% east | top placement log |
-| static IR drop | 1% partition, 2% top | partition 0.90%; top 1.69% VDD, 1.21% VSS | sign-off `ir` |
+| static IR drop | 1% partition, 2% top | partition 0.90%; top 1.69% VDD, 1.85% VSS | sign-off `ir` |
 | router violations | 0 | 0 at both levels | `make check-flow-results` |
 | DRC of the merged GDS | no class beyond a stock block's | pass at both levels (top: 446 of 2,227 windows) | sign-off `drc` |
 | router-rule check of the routed wires | no marker | pass at both levels, 0 markers | sign-off `routing` |
@@ -53,7 +55,7 @@ Targets of the specification against measured results:
 | control outputs known after reset, four-state | all | pass on synthesized and routed netlists | `make check-reset-x` |
 | coverage, lines and branches | >= 90% | 100% and 100% at both levels (one exclusion) | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | sign-off `mutants` |
-| cells, partition / top's own | estimates 30,000 / 37,000 | 9,621 / 77,011 routed (5,691 / 28,643 synthesized) | `make gds` |
+| cells, partition / top's own | estimates 30,000 / 37,000 | 9,621 / 76,709 routed (5,691 / 28,643 synthesized) | `make gds` |
 
 ## Use
 
@@ -97,9 +99,20 @@ the top's timing ECO, GDS, hand-off views, partition sign-off, and at the
 top DRC, IR drop, slew and load, the router-rule check, port skew and flat
 timing.
 
-Open: the clock-layer rule on 35 wire shapes of 4 top clock nets (listed in
-`signoff/pending` with its figure), and six surviving mutants (four of the
-partition, two of the top), whose reasons are in tb/README.rst.
+Closed since the last sign-off runs: the item 7 clock-layer rule at the top
+(runs/clock_layers_and_overflow.rst).
+
+Open:
+
+- one whole `make signoff` from a clean checkout on the current layout,
+  which has not been run;
+- global routing of the top ends with 1,440 tracks of overflow (listed in
+  `signoff/pending`), which detailed routing clears;
+- six surviving mutants (four of the partition, two of the top), whose
+  reasons are in tb/README.rst;
+- the hand-off abstracts carry an obstruction on every reserved M6 and M7
+  track, which the chip's router would read as blocked;
+- integration notes and release 1.0.
 
 ## RTL freeze
 
