@@ -1,0 +1,697 @@
+..
+   ==========================================================================
+   integration.rst        Placing Caliban-DSK in its chip slot
+   ==========================================================================
+
+=======================
+Caliban-DSK integration
+=======================
+
+1. Design
+=========
+
+Caliban-DSK is the resize deskew store of the 1.6 Tb/s OTN line chip. It
+takes the eight 200G FlexO members from the FEC decoder row, aligns them on
+a common multiframe and hands the ODUC16 signal to the framer as sixteen
+100G slices on one 2,048-bit bus. It is delivered as one hardened block,
+``caliban_dsk``, which holds eight placed copies of the partition
+``deskew_lane``. The block fills the slot between the FEC decoder row to the
+south and the framer to the north. The member inputs enter on the south edge
+under their partitions, the slice outputs leave on the north edge over the
+centre, and the management ring and the test pins are on the west edge.
+
+Ports, packets and registers are given in the Caliban-DSK interface
+document, and the floorplan is derived in the Caliban-DSK flow notes. Each
+figure below names the run that produced it, so that the figures of the
+release build can replace it row by row. The runs are those of Table 1,
+built from the RTL of commit ``18122d6`` and the layout scripts of commit
+``a99b91b``.
+
+.. table:: Table 1. Runs that give the figures
+
+   ========================  ==============================================================  ===================================================
+   run                       content                                                         result
+   ========================  ==============================================================  ===================================================
+   ``lane_route_6``          partition layout flow to routed DEF and GDS                     setup +116.7 ps, hold +11.6 ps, 0 router violations
+   ``top_route_21``          top layout flow with three ECO rounds, to routed DEF and GDS    setup +5.6 ps, hold +19.8 ps, 0 router violations
+   sign-off ``deskew_lane``  whole sign-off run of the partition on ``lane_route_6``         SIGNOFF PASS
+   sign-off ``caliban_dsk``  whole sign-off run of the top on ``top_route_21``               SIGNOFF PASS, 29 checks passed
+   ``flat-timing``           both routed levels linked as one, with both levels' parasitics  pass at SS and FF
+   ``check-rules``           reserved tracks, padding and clock layers on both final DEFs    partition pass, top misses the clock-layer rule
+   ``check-scan``            scan shift through every chain of the routed netlists           4 of 4 and 16 of 16 chains
+   ``check-targets``         utilization, channels and cell flavours                         pass at both levels
+   ========================  ==============================================================  ===================================================
+
+The sign-off runs are the rows ``deskew_lane`` and ``caliban_dsk`` of the
+sign-off record, and the layout runs are rows of the run table. The other
+runs are the project's own checks on the databases of ``top_route_21`` and
+``lane_route_6``.
+
+2. Outline and placement
+========================
+
+2.1 Outline
+-----------
+
+The outline of each level is given in Table 2. Both levels were built at the
+outline goals that the sign-off limits lock.
+
+.. table:: Table 2. Outline
+
+   ============  ======================  =======================  =========================================
+   quantity      ``deskew_lane``         ``caliban_dsk``          run
+   ============  ======================  =======================  =========================================
+   outline goal  132.624 x 91.008 um     1,307.232 x 163.392 um   sign-off limits
+   die           132.624 x 91.008 um     1,307.232 x 163.392 um   ``lane_route_6``, ``top_route_21``
+   die area      12,069.8 um2            213,591.3 um2            sign-off ``deskew_lane``, ``caliban_dsk``
+   core          130.464 x 89.640 um     1,305.072 x 162.000 um   sign-off ``deskew_lane``, ``caliban_dsk``
+   core origin   (1.080, 0.810) um       (1.080, 0.810) um        ``lane_route_6``, ``top_route_21``
+   rows          0.27 um, site 0.054 um  0.27 um, site 0.054 um   ``lane_route_6``, ``top_route_21``
+   placed cells  9,621                   77,011 of the top's own  sign-off ``deskew_lane``, ``caliban_dsk``
+   utilization   61.5% (goal 62%)        no goal                  ``check-targets``
+   ============  ======================  =======================  =========================================
+
+The origin of the block is the south-west corner of its die, and every
+coordinate in this document is in um from it, x to the east and y to the
+north. The views describe the block in orientation N (R0). In that
+orientation the member order and the slice order both run from west to east,
+and no other orientation was checked.
+
+2.2 Slot edges
+--------------
+
+Table 3 gives what lies on each edge of the slot.
+
+.. table:: Table 3. Slot edges
+
+   ========  ================  ============================  ================================================================================
+   edge      coordinate        neighbour                     contents
+   ========  ================  ============================  ================================================================================
+   south     y = 0             FEC decoder row               member inputs under their partitions, ``clk`` and ``rst_n`` at the middle, on M5
+   north     y = 163.392 um    framer                        slice outputs, flags and enables over the centre, on M5
+   west      x = 0             management ring, scan access  ring ports, ``cfg_clk``, ``cfg_rst_n``, scan and test pins, on M4
+   east      x = 1,307.232 um  none                          no signal pin
+   top face  over the die      bumps                         VDD and VSS straps on M9, the supply pins
+   ========  ================  ============================  ================================================================================
+
+2.3 Partitions
+--------------
+
+The partitions stand in one row 5.184 um above the south edge, four on each
+side of a centre 172.8 um wide, with channels of 10.8 um between them.
+Table 4 gives the place of each partition, read from the final DEF of
+``top_route_21``.
+
+.. table:: Table 4. Partitions in the top
+
+   ========  ====================  ============  ========  ===========
+   member m  instance              origin X_m    origin y  orientation
+   ========  ====================  ============  ========  ===========
+   0         ``g_lane[0].u_lane``  4.320 um      5.184 um  N
+   1         ``g_lane[1].u_lane``  147.744 um    5.184 um  N
+   2         ``g_lane[2].u_lane``  291.168 um    5.184 um  N
+   3         ``g_lane[3].u_lane``  434.592 um    5.184 um  N
+   4         ``g_lane[4].u_lane``  740.016 um    5.184 um  N
+   5         ``g_lane[5].u_lane``  883.440 um    5.184 um  N
+   6         ``g_lane[6].u_lane``  1,026.864 um  5.184 um  N
+   7         ``g_lane[7].u_lane``  1,170.288 um  5.184 um  N
+   ========  ====================  ============  ========  ===========
+
+The centre spans x = 567.216 to 740.016 um. The south strip spans y = 0 to
+5.184 um and holds the member port buffers, the partition row spans
+y = 5.184 to 96.192 um, and the north strip with the transport registers
+spans y = 96.192 to 163.392 um.
+
+2.4 Views
+---------
+
+The hand-off views of both levels are the GDS, the LEF abstract, the Liberty
+model at SS, TT and FF, the netlist, the SPEF and the SDC of each mode, all
+from ``top_route_21`` and ``lane_route_6``. The top's abstract keeps the
+drawn shapes without growing them. Note that it also carries the wire-wide
+obstructions that reserve the free tracks of Section 5, 285 on M6 and 5,107
+on M7. They kept the block's own router off those tracks, and the chip's
+flow must remove them before chip nets can use the tracks.
+
+3. Pins
+=======
+
+3.1 Signal pins
+---------------
+
+Every signal pin is a rectangle at the die edge. A pin on M5 is 0.024 um
+wide and reaches 0.084 um into the die, and a pin on M4 is 0.024 um high and
+reaches 0.084 um in. Pin centres lie on the routing tracks of their layer,
+which start at 0.012 um with a pitch of 0.048 um on both M4 and M5. Table 5
+gives the pin map by edge, read from the PINS section of the final DEF of
+``top_route_21``. X_m is the origin of partition m (Table 4), and each
+member pin lies straight under the partition pin that it feeds.
+
+.. table:: Table 5. Pin map
+
+   =========================================  =====  =====  ==========================  ========  ==============================
+   pins                                       edge   layer  centre (um)                 pitch     order
+   =========================================  =====  =====  ==========================  ========  ==============================
+   ``member_data[256m+b]``, b = 0 to 127      south  M5     x = X_m + 19.932 + 0.192 b  0.192 um  bit order, west to east
+   ``member_valid[m]``                        south  M5     x = X_m + 44.508            0.192 um  after bit 127 of member m
+   ``member_frame_start[m]``                  south  M5     x = X_m + 44.700
+   ``member_marker[m]``                       south  M5     x = X_m + 44.892
+   ``member_data[256m+128+b]``, b = 0 to 127  south  M5     x = X_m + 86.220 + 0.192 b  0.192 um  bit order, west to east
+   ``clk``                                    south  M5     x = 652.620                           middle of the edge
+   ``rst_n``                                  south  M5     x = 654.588
+   ``slice_data[i]``, i = 0 to 2047           north  M5     x = 603.036 + 0.048 i       0.048 um  slice order, west to east
+   ``slice_valid``                            north  M5     x = 701.340                 0.048 um  after ``slice_data[2047]``
+   ``slice_frame_start``                      north  M5     x = 701.388
+   ``slice_marker``                           north  M5     x = 701.436
+   ``slice_enable[j]``, j = 0 to 15           north  M5     x = 701.484 + 0.048 j       0.048 um  bit order, west to east
+   west pin k, k = 0 to 103                   west   M4     y = 7.932 + 1.44 k          1.44 um   Table 6, south to north
+   =========================================  =====  =====  ==========================  ========  ==============================
+
+Member m's 259 pins take every fourth M5 track under its partition, in two
+groups of 128 bits with the flags after the low group. The slice pins take
+every M5 track over the centre, 99.168 um in all. Table 6 gives the order of
+the 104 west pins.
+
+.. table:: Table 6. West pins
+
+   =========  ===========================================  ==================
+   k          pins                                         y (um)
+   =========  ===========================================  ==================
+   0          ``cfg_clk``                                  7.932
+   1          ``cfg_rst_n``                                9.372
+   2 to 33    ``cfg_in_data[0]`` to ``cfg_in_data[31]``    10.812 to 55.452
+   34, 35     ``cfg_in_start``, ``cfg_in_valid``           56.892, 58.332
+   36 to 67   ``cfg_out_data[0]`` to ``cfg_out_data[31]``  59.772 to 104.412
+   68, 69     ``cfg_out_start``, ``cfg_out_valid``         105.852, 107.292
+   70, 71     ``scan_en``, ``test_mode``                   108.732, 110.172
+   72 to 87   ``scan_in[0]`` to ``scan_in[15]``            111.612 to 133.212
+   88 to 103  ``scan_out[0]`` to ``scan_out[15]``          134.652 to 156.252
+   =========  ===========================================  ==================
+
+3.2 Supply pins
+---------------
+
+The supply pins are the block's M9 straps. Table 7 gives them from the final
+DEF of ``top_route_21``.
+
+.. table:: Table 7. Supply pins
+
+   ===  =====  ======  ======  ==============================  ================
+   net  layer  straps  width   x of strap k (um)               y span (um)
+   ===  =====  ======  ======  ==============================  ================
+   VDD  M9     129     1.6 um  5.156 + 10.08 k, k = 0 to 128   0.810 to 162.810
+   VSS  M9     129     1.6 um  10.196 + 10.08 k, k = 0 to 128  0.810 to 162.810
+   ===  =====  ======  ======  ==============================  ================
+
+3.3 Pin loads
+-------------
+
+The sign-off timed every input as driven by a ``BUFx2_ASAP7_75t_L`` and
+every output into 3.0 fF. Table 8 gives the capacitance of the inputs, read
+from the SS Liberty model of the hand-off views of ``top_route_21``. The
+output drive is given by the same models.
+
+.. table:: Table 8. Input pin capacitance at SS
+
+   ===========================================================  ================  ================
+   pins                                                         capacitance       run
+   ===========================================================  ================  ================
+   ``member_data``                                              0.61 to 1.17 fF   ``top_route_21``
+   ``member_valid``, ``member_frame_start``, ``member_marker``  0.66 to 0.99 fF   ``top_route_21``
+   ``clk``                                                      1.32 fF           ``top_route_21``
+   ``rst_n``                                                    0.64 fF           ``top_route_21``
+   ``cfg_clk``                                                  3.74 fF           ``top_route_21``
+   ``cfg_rst_n``                                                0.73 fF           ``top_route_21``
+   ``cfg_in_data``                                              0.63 to 14.00 fF  ``top_route_21``
+   ``cfg_in_start``, ``cfg_in_valid``                           5.85 and 6.37 fF  ``top_route_21``
+   ``scan_en``, ``test_mode``                                   4.37 and 3.79 fF  ``top_route_21``
+   ``scan_in``                                                  0.71 to 0.74 fF   ``top_route_21``
+   ===========================================================  ================  ================
+
+4. Supply
+=========
+
+4.1 Grid
+--------
+
+The block is fed from bumps on its M9 mesh, and each partition is fed at its
+M6 supply pins, where the top's M7 straps cross them. Table 9 gives the
+grids of both levels, from their grid scripts and the final DEFs of
+``top_route_21`` and ``lane_route_6``. One-track straps are 0.032 um wide,
+and track numbers count from track 0 of each level's own grid.
+
+.. table:: Table 9. Power grid
+
+   =========  =======  ==========  ===========  =====================  ================================================  ===============================
+   level      layer    direction   width        pitch of a pair        positions                                         cuts at a crossing
+   =========  =======  ==========  ===========  =====================  ================================================  ===============================
+   top        M9       vertical    1.6 um       10.08 um               VDD x = 5.156, VSS x = 10.196, 129 each           35 onto M8 (7 by 5, 0.228 um)
+   top        M8       horizontal  1.44 um      5.04 um                VDD y = 2.676, VSS y = 5.156, 32 each             11 onto M7 (0.12 um)
+   top        M7       vertical    one track    5.12 um (80 tracks)    VSS track 4n+1, VDD 4n+3, outside the partitions  one onto M6
+   top        M7       vertical    one track    2.56 um (40 tracks)    over each partition, VDD 22 tracks east of VSS    one onto each partition pin
+   top        M6       horizontal  one track    2.56 um (40 tracks)    VSS track 5n+2, VDD 5n+5, outside the partitions  one onto M5
+   top        M5       vertical    0.12 um      5.4 um                 top cells, cut back 0.5 um from the partitions    onto the M2 rails
+   partition  M6       horizontal  one track    5.44 um (85 tracks)    VSS track 5n+1, VDD 5n+4                          one onto M5
+   partition  M6 pins  horizontal  0.4 um long  2.56 um along a strap  VDD 1.408 um east of VSS, 816 per rail
+   partition  M5       vertical    0.12 um      5.4 um                 also over the SRAMs' M4 supply pins               onto the M2 rails and SRAM pins
+   =========  =======  ==========  ===========  =====================  ================================================  ===============================
+
+4.2 Bumps and feed points
+-------------------------
+
+The top's IR-drop analysis fed each rail at points on its M9 straps under
+the bumps, held at an ideal supply. Each rail has bumps of 16 um on a
+50.4 um grid, and VSS is offset from VDD by half a pitch in both directions
+(specification, Section 9). A bump feeds every M9 strap of its rail whose
+centre lies under the pad, at points 4 um apart along the strap. The points
+are written from the top's final DEF into the sign-off's power sources and
+are summarized in Table 10.
+
+.. table:: Table 10. Feed points of the IR-drop analysis
+
+   =========================  ==================  ==================  =================================
+   quantity                   VDD                 VSS                 run
+   =========================  ==================  ==================  =================================
+   bump size                  16 um               16 um               power sources of ``top_route_21``
+   bump grid                  50.4 um             50.4 um             power sources of ``top_route_21``
+   first bump centre          (25.2, 25.2) um     (50.4, 50.4) um     power sources of ``top_route_21``
+   bumps over the die         78 (26 by 3)        75 (25 by 3)        power sources of ``top_route_21``
+   feed points on M9          390                 375                 sign-off ``caliban_dsk``
+   supply at the feed points  0.70 V, ideal       0 V, ideal          sign-off ``caliban_dsk``
+   partition feed             816 M6 pins, ideal  816 M6 pins, ideal  sign-off ``deskew_lane``
+   =========================  ==================  ==================  =================================
+
+The analysis assumes bumps at exactly these places. A chip bump map that
+places them elsewhere over the slot is not covered by the figures of
+Table 11, and neither is any resistance of the package or of the chip's
+layers above M9. The top's drop must then be analysed again.
+
+4.3 Drop
+--------
+
+The static drop limit of 3% of the supply per rail is shared as 1% inside
+the partition and 2% in the top (specification, Section 9), since the drops
+of the two levels add. Table 11 gives the measured drops.
+
+.. table:: Table 11. Static IR drop
+
+   ============  ======  ===============  ===============  =========================================================================================================================  =========================
+   level         budget  VDD              VSS              worst place (um)                                                                                                           run
+   ============  ======  ===============  ===============  =========================================================================================================================  =========================
+   partition     1%      0.90% (6.29 mV)  0.88% (6.13 mV)  VDD at SRAM ``u_bank_even_low`` (9.440, 45.456), VSS at SRAM ``u_bank_odd_high`` (123.184, 45.456), partition coordinates  sign-off ``deskew_lane``
+   top           2%      1.69% (11.8 mV)  1.85% (12.9 mV)  VDD at (642.924, 162.000) over the centre, VSS at (101.655, 2.430) in the south strip                                      sign-off ``caliban_dsk``
+   both levels   3%      2.59%            2.73%                                                                                                                                       sum of the two rows above
+   dynamic drop          not measured     not measured
+   ============  ======  ===============  ===============  =========================================================================================================================  =========================
+
+4.4 Power
+---------
+
+The power of the block at the workload is given in Table 12. It was computed
+at TT from the activity of the testbench's ``workload`` run, with eight
+members at 15 words in 16 cycles, ``clk`` at 0.709 ns and ``cfg_clk`` at
+2.5 ns. Each partition counts in the top with the power of its own run.
+
+.. table:: Table 12. Power at the workload
+
+   ===========================  ===========================================================  ========================
+   figure                       value                                                        run
+   ===========================  ===========================================================  ========================
+   block, total at TT           364.3 mW                                                     sign-off ``caliban_dsk``
+   eight partitions             303.9 mW (8 x 37.98 mW)                                      sign-off ``deskew_lane``
+   top's own cells              60.4 mW (clock 7.5, sequential 15.9, combinational 37.0 mW)  sign-off ``caliban_dsk``
+   one partition                37.98 mW                                                     sign-off ``deskew_lane``
+   four SRAMs of one partition  29.99 mW                                                     sign-off ``deskew_lane``
+   leakage, top's own cells     0.09 mW                                                      sign-off ``caliban_dsk``
+   leakage, one partition       0.53 mW                                                      sign-off ``deskew_lane``
+   workload energy              2,216.4 nJ in 6,084.12 ns                                    sign-off ``caliban_dsk``
+   power at SS and FF           not measured
+   peak supply current          not measured
+   ===========================  ===========================================================  ========================
+
+5. Reserved tracks
+==================
+
+5.1 Positions
+-------------
+
+Every fifth M6 track of the partition and every fourth M7 track of the top
+are left free for chip nets. The partitions stand at one y on the top's
+track grid, so their reserved M6 tracks continue through the channels and
+the centre and run from the west edge to the east edge. Table 13 gives the
+tracks, read from the TRACKS and BLOCKAGES sections of the final DEFs and
+traced by the rule check.
+
+.. table:: Table 13. Reserved tracks
+
+   =====  =========  ================  ============  ========  =====  ==============================================  =================================
+   layer  level      tracks            origin        pitch     count  extent                                          run
+   =====  =========  ================  ============  ========  =====  ==============================================  =================================
+   M6     partition  5n of 1,422       y = 0.016 um  0.320 um  285    x = 0 to 132.624 um                             ``lane_route_6``, ``check-rules``
+   M6     top        81 + 5n of 2,553  y = 5.200 um  0.320 um  285    y = 5.200 to 96.080 um, x = 0 to 1,307.232 um   ``top_route_21``, ``check-rules``
+   M7     top        4n of 20,426      x = 0.016 um  0.256 um  5,107  x = 0.016 to 1,307.152 um, y = 0 to 163.392 um  ``top_route_21``, ``check-rules``
+   =====  =========  ================  ============  ========  =====  ==============================================  =================================
+
+The M6 tracks of both levels start at 0.016 um with a pitch of 0.064 um in
+y, and the M7 tracks start at 0.016 um with a pitch of 0.064 um in x. A
+reserved track is kept free over the width of one wire (0.032 um). The top's
+M6 straps take tracks 5n+2 and 5n+5 and the partition's take 5n+1 and 5n+4,
+so no strap lies on a reserved M6 track, and the M7 straps take tracks 4n+1
+and 4n+3. The south and north strips have no reserved M6 track. M8 and M9
+carry the supply mesh and have no reserved track.
+
+5.2 Use
+-------
+
+The reserved tracks are for chip nets that cross the block, on M6 from west
+to east across the partition row and on M7 from south to north over the
+whole die. No block net, strap or partition shape lies on them. The rule
+check found none of the 5,107 M7 tracks blocked, traced each of the 285 M6
+tracks from the west edge to the east edge with none blocked, and found none
+of the partition's 285 tracks blocked.
+
+The block was extracted and timed with these tracks empty. Chip nets on them
+add coupling to the block's wires on the neighbouring tracks, which no
+figure of this document includes. The obstructions that reserve the tracks
+stand in the hand-off abstract (Section 2.4).
+
+6. Clocks
+=========
+
+6.1 Core clock
+--------------
+
+``clk`` enters on M5 at the middle of the south edge (x = 652.620 um) and is
+buffered to every register and SRAM clock pin of both levels. Table 14 gives
+its figures. The insertion delay and the skew across the hierarchy come from
+the flat timing check, which links both routed levels with their own
+parasitics and counts every register and SRAM clock pin of both levels.
+
+.. table:: Table 14. Core clock clk
+
+   ======================================================================  =================  ============  =================  ========================
+   figure                                                                  SS                 TT            FF                 run
+   ======================================================================  =================  ============  =================  ========================
+   period, functional mode                                                 709 ps             709 ps        709 ps             constraints
+   insertion delay, 29,169 clock pins of both levels                       557.4 to 665.7 ps  not measured  336.6 to 400.3 ps  ``flat-timing``
+   skew across the hierarchy (limit 120 ps)                                108.2 ps           not measured  63.7 ps            ``flat-timing``
+   mean arrival at the top's 8,457 registers, the port budgets' reference  606.6 ps           453.2 ps      365.8 ps           sign-off ``caliban_dsk``
+   port register farthest from the mean, of 2,067 (limit 35.45 ps)         17.7 ps            13.0 ps       10.7 ps            sign-off ``caliban_dsk``
+   worst clock-pin slew (limit 60 ps)                                      not measured       36.4 ps       not measured       sign-off ``caliban_dsk``
+   ======================================================================  =================  ============  =================  ========================
+
+6.2 Reference of the port budgets
+---------------------------------
+
+The port budgets count from the mean clock arrival at the registers, as the
+sign-off defines them. The constraints are read again once the clock tree is
+built and take as reference, at every corner, a register clock pin that the
+clock reaches at that mean. Each input or output delay therefore counts from
+the clock edge as it reaches the block's registers, not from the edge at the
+``clk`` pin. The mean is taken over the register clock pins of the top's own
+tree, 8,457 on ``clk`` and 471 on ``cfg_clk``. The top's port registers are
+the 2,067 slice output registers and the 68 ring registers. The member
+inputs are captured inside the partitions, whose timing models carry their
+clock arrival, and the flat timing check covers those paths with both
+levels' trees.
+
+The budgets therefore hold as given when the chip's registers that launch
+the member inputs and capture the slice outputs see the ``clk`` edge at the
+mean arrival of Table 14, 606.6 ps after the edge at the block's pin at SS.
+Any skew between the two must be taken from the chip's side of the budget.
+The ring ports count in the same way from the mean arrival of ``cfg_clk``
+(Table 15). Every port register of the block stays within 5% of the period
+of the mean at every corner, which the sign-off checks.
+
+6.3 Configuration clock and crossings
+-------------------------------------
+
+``cfg_clk`` enters on M4 at the west edge (y = 7.932 um). It is asynchronous
+to ``clk`` and clocks the ring interface, the settings bank and the status
+mirror. Table 15 gives its figures.
+
+.. table:: Table 15. Configuration clock cfg_clk
+
+   ====================================================================  ============  ============  ============  ========================
+   figure                                                                SS            TT            FF            run
+   ====================================================================  ============  ============  ============  ========================
+   period, functional mode                                               2.5 ns        2.5 ns        2.5 ns        constraints
+   insertion delay, every ``cfg_clk`` clock pin                          not measured  not measured  not measured
+   mean arrival at the top's 471 registers, the port budgets' reference  499.5 ps      376.4 ps      304.4 ps      sign-off ``caliban_dsk``
+   port register farthest from the mean, of 68 (limit 125 ps)            10.3 ps       7.3 ps        6.2 ps        sign-off ``caliban_dsk``
+   ====================================================================  ============  ============  ============  ========================
+
+Only the commit, the status mirror and the core-ready level cross between
+the clocks, through two-flop synchronizers. The commit and the mirror are
+four-phase handshakes, and the data that goes with them is held while the
+other side takes it (specification, Section 7). Table 16 lists the crossings
+with the count that the sign-off's crossing check found and the bound that
+the constraints set. The check is structural, and the handshakes themselves
+are tested by the testbench.
+
+.. table:: Table 16. Clock and reset crossings
+
+   ==============================================================  ===========================================  =====  ========================
+   crossing                                                        scheme                                       count  bound in functional mode
+   ==============================================================  ===========================================  =====  ========================
+   commit request and acknowledge, status request and acknowledge  two-flop synchronizer                        4      709 ps, no hold check
+   ``core_ready``                                                  two-flop synchronizer                        1      709 ps, no hold check
+   settings bank into the engine's pending settings                held, taken on the synchronized request      129    1,418 ps, no hold check
+   status hold register into the mirror                            held, taken on the synchronized acknowledge  170    1,418 ps, no hold check
+   commit result                                                   held, taken on the synchronized acknowledge  3      1,418 ps, no hold check
+   ``rst_n`` into its reset synchronizer                           asynchronous reset                           1      709 ps from the pin
+   ``cfg_rst_n`` into its reset synchronizer                       asynchronous reset                           1      709 ps from the pin
+   ==============================================================  ===========================================  =====  ========================
+
+The crossings need nothing from the chip beyond the two clocks, which may
+take any phase. The block was timed only at 0.709 ns and 2.5 ns, and the
+testbench runs the clocks at those periods alone. In shift mode both clocks
+come from the tester in phase at 10 ns, and every crossing is bounded by one
+shift period.
+
+7. Timing at the ports
+======================
+
+7.1 Budgets
+-----------
+
+The port budgets of the specification are given in Table 17 with the worst
+slack that the top's sign-off found on the paths of each port group. Slack
+is in ps.
+
+.. table:: Table 17. Port budgets and slack
+
+   ======================  ===========  ==========================  ============================  =======================  ========================
+   ports                   clock        delay outside (max / min)   setup slack SS / TT / FF      hold slack SS / TT / FF  run
+   ======================  ===========  ==========================  ============================  =======================  ========================
+   ``member_*``            ``clk``      input 285 / 0 ps            +24.2 / +147.3 / +209.1       +93.2 / +57.3 / +35.6    sign-off ``caliban_dsk``
+   ``slice_*``             ``clk``      output 320 / 0 ps           +103.4 / +186.0 / +230.8      +116.0 / +79.2 / +55.8   sign-off ``caliban_dsk``
+   ``cfg_in_*``            ``cfg_clk``  input 1,250 / 0 ps          +726.7 / +854.0 / +923.8      +121.8 / +92.5 / +76.3   sign-off ``caliban_dsk``
+   ``cfg_out_*``           ``cfg_clk``  output 1,250 / 0 ps         +493.4 / +692.7 / +793.2      +172.4 / +126.7 / +98.8  sign-off ``caliban_dsk``
+   ``scan_out[14:0]``      ``clk``      output 50 / 0 ps                                                                   constraints
+   ``scan_out[15]``        ``cfg_clk``  output 50 / 0 ps                                                                   constraints
+   ``rst_n``               none         709 ps, pin to first stage  +603.6 / +636.9 / +655.2                               sign-off ``caliban_dsk``
+   ``cfg_rst_n``           none         709 ps, pin to first stage  +650.6 / +672.2 / +683.3                               sign-off ``caliban_dsk``
+   every port, shift mode  both         4,000 / 0 ps                +4,504.4 at SS (``scan_in``)  +27.2 at FF (``rst_n``)  sign-off ``caliban_dsk``
+   ======================  ===========  ==========================  ============================  =======================  ========================
+
+The member inputs have the smallest margin, 24.2 ps at SS. The scan outputs
+keep a token 50 ps in functional mode, since nothing outside reads them
+there, and the scan inputs are held low.
+
+7.2 How they were timed
+-----------------------
+
+The sign-off timed both modes at SS (0.63 V, 100 C), TT and FF on parasitics
+that it extracted afresh, with propagated clocks, 25 ps of setup and 8 ps of
+hold uncertainty, and 5% early and late derates on cells and nets. Inside
+the top the partitions were timed by their own Liberty models, and the
+partition was signed off on its own against the budgets derived in the flow
+notes, Section 2. The flat timing check then timed both levels as one at SS
+and FF in functional mode. Table 18 gives the overall results.
+
+.. table:: Table 18. Overall timing
+
+   ================================  ==============  =============  ========================
+   figure                            setup           hold           run
+   ================================  ==============  =============  ========================
+   top, all paths, both modes        +6.6 ps (SS)    +18.5 ps (FF)  sign-off ``caliban_dsk``
+   partition, all paths, both modes  +123.0 ps (SS)  +11.6 ps (FF)  sign-off ``deskew_lane``
+   both levels flat, SS              +6.2 ps         +27.8 ps       ``flat-timing``
+   both levels flat, FF              +210.8 ps       +11.6 ps       ``flat-timing``
+   both levels flat, TT              not measured    not measured
+   ================================  ==============  =============  ========================
+
+7.3 Modes
+---------
+
+The block has two modes, set by static levels on ``scan_en`` and
+``test_mode``. The constraints of each mode hold the case values of
+Table 19.
+
+.. table:: Table 19. Modes
+
+   =====  ===========  =============  ===============  ================================================  =================
+   mode   ``scan_en``  ``test_mode``  ``scan_in``      clocks                                            port budgets
+   =====  ===========  =============  ===============  ================================================  =================
+   func   0            0              0                ``clk`` 709 ps, ``cfg_clk`` 2.5 ns, asynchronous  Table 17
+   shift  1            1              from the tester  both 10 ns (100 MHz), in phase                    4 ns each way
+   =====  ===========  =============  ===============  ================================================  =================
+
+In ``test_mode`` the synchronizers are bypassed and the SRAMs are held
+deselected, and ``scan_en`` is the test enable of every clock gate. The chip
+must hold both pins at 0 in normal operation.
+
+7.4 Scan chains
+---------------
+
+The block has 16 scan chains, each from ``scan_in[c]`` to ``scan_out[c]`` on
+the west edge. Chain c of 0 to 7 runs through the four chains of partition c
+in order and then through top ``clk`` flops west of that partition. Chains 8
+to 14 hold top ``clk`` flops only, and chain 15 holds the ``cfg_clk`` flops,
+so that no chain crosses between the clocks. The kit's scan flop has only an
+inverting output, so a chain of odd length delivers its input inverted. The
+first stages of the seven synchronizers are plain flops and lie on no chain.
+Table 20 gives the chains, from the chain reports of ``top_route_21`` and
+``lane_route_6``. The scan shift check passed every chain of both routed
+netlists, 16 of 16 over 6,810 cycles at the top and 4 of 4 over 1,422 cycles
+in the partition.
+
+.. table:: Table 20. Scan chains
+
+   ================  ===========  =====================================  ==================  =================
+   chain             clock        contents                               length              output inverted
+   ================  ===========  =====================================  ==================  =================
+   0                 ``clk``      partition 0 (2,585) and 0 top flops    2,585               yes
+   1                 ``clk``      partition 1 (2,585) and 22 top flops   2,607               yes
+   2                 ``clk``      partition 2 (2,585) and 46 top flops   2,631               yes
+   3                 ``clk``      partition 3 (2,585) and 71 top flops   2,656               no
+   4                 ``clk``      partition 4 (2,585) and 560 top flops  3,145               yes
+   5                 ``clk``      partition 5 (2,585) and 683 top flops  3,268               no
+   6                 ``clk``      partition 6 (2,585) and 717 top flops  3,302               no
+   7                 ``clk``      partition 7 (2,585) and 756 top flops  3,341               yes
+   8 to 13           ``clk``      top flops                              800 each            no
+   14                ``clk``      top flops                              799                 yes
+   15                ``cfg_clk``  top flops                              467                 yes
+   partition 0 to 3  ``clk``      partition flops                        647, 647, 647, 644  yes, yes, yes, no
+   ================  ===========  =====================================  ==================  =================
+
+The chains hold 29,601 flops in all. The longest chain takes 3,341 shift
+cycles, 33.4 us at 100 MHz.
+
+8. Reset and bring-up
+=====================
+
+8.1 Resets
+----------
+
+Both resets are active low and asynchronous at the pin. Each passes through
+a two-flop synchronizer in its own domain and then acts synchronously, a
+fixed number of edges after the pin, so its clock must run during reset.
+Table 21 gives the minimum lengths and timing of the specification,
+Section 3, and of the interface document, Section 5.
+
+.. table:: Table 21. Resets
+
+   =============  ===========  =======================  =================================================================  ==================================================================
+   reset          domain       minimum length           acts                                                               first transfer after it
+   =============  ===========  =======================  =================================================================  ==================================================================
+   ``rst_n``      ``clk``      32 cycles of ``clk``     at every register of both levels, 6 edges after it is sampled low  the member word sampled 6 cycles after ``rst_n`` is sampled high
+   ``cfg_rst_n``  ``cfg_clk``  8 cycles of ``cfg_clk``  3 edges after it is sampled low                                    the ring word sampled 3 cycles after ``cfg_rst_n`` is sampled high
+   =============  ===========  =======================  =================================================================  ==================================================================
+
+A core reset alone clears the core and every partition, makes the slice
+outputs invalid and cancels a pending commit, and the configuration side
+then answers core not ready. A configuration reset alone clears the ring
+interface, ``COMMIT_STATUS`` and the mirror, and the core and its group run
+on. The outcome of each reset during a pending commit is given in the
+interface document, Section 4.5. In ``test_mode`` the resets bypass the
+synchronizers and act 4 edges (``rst_n``) and 1 edge (``cfg_rst_n``) after
+the pin. Every testbench run starts with both resets at their minimum
+length, and the ``reset`` run also applies each reset alone in mid-traffic
+(Caliban-DSK testbench, Section 3).
+
+8.2 Bring-up
+------------
+
+The block is brought up over the management ring, on which it answers at
+ring address 8'h2C with a fixed delay of three cycles of ``cfg_clk``. The
+steps are these.
+
+1. Start ``clk`` and ``cfg_clk``, and hold ``scan_en``, ``test_mode`` and
+   ``scan_in`` low.
+2. Drive ``rst_n`` and ``cfg_rst_n`` low, together or apart, for at least 32
+   cycles of ``clk`` and 8 cycles of ``cfg_clk``.
+3. Release ``cfg_rst_n``. The first ring word accepted is the one sampled
+   three cycles of ``cfg_clk`` after ``cfg_rst_n`` is sampled high, and
+   earlier words are dropped.
+4. Release ``rst_n``, and read ``BLOCK_STATUS`` (16'h0001) until bit 0, core
+   ready, is set. Until then the mirror registers and ``COMMIT`` are answered
+   with status 3 (core not ready).
+5. Write ``GROUP_ID``, ``FRAME_WORDS``, ``MULTIFRAME_FRAMES``, the
+   ``MEMBER_CONFIG_m`` of every member, and ``MEMBER_ENABLE`` with 0 or 5 to
+   8 members.
+6. Write ``COMMIT``, then read ``COMMIT_STATUS`` until bit 0 is clear, and
+   check that bits 3:1 read 1 (applied).
+7. Each enabled lane locks on three good markers with its expected IDs, and
+   the engine then releases the group at a common multiframe. ``GROUP_STATE``
+   bits 1:0 read 1 (running), and ``slice_valid`` rises.
+
+Every lane is disabled after reset, so the FEC decoders may send from reset
+on, and their words are ignored until the commit. The mirror registers show
+the state that a commit produced from their second refresh after its result,
+at most 80 cycles of ``cfg_clk`` after the read that saw the result.
+
+9. What was run
+===============
+
+9.1 Checks
+----------
+
+Table 22 lists the checks behind the figures of this document and what each
+left out.
+
+.. table:: Table 22. Checks and what they left out
+
+   ========================================  ===========  =========================  =========================================  ===================================================================================================================================================
+   check                                     level        result                     run                                        left out
+   ========================================  ===========  =========================  =========================================  ===================================================================================================================================================
+   static timing, 2 modes, SS, TT, FF        both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  crosstalk, and separate RC rules for the slow and the fast corner
+   flat timing                               both as one  pass                       ``flat-timing``                            shift mode and the TT corner
+   slew and load                             both         pass, 13 of 13 at the top  sign-off ``deskew_lane``, ``caliban_dsk``  fanout, which neither the kit nor the constraints limit
+   static IR drop                            both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  dynamic drop, and an electromigration limit on the currents
+   power                                     both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  SS and FF, and glitch power, since the activity comes from a run without cell delays
+   DRC of the merged GDS                     both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  all windows but 446 of 2,227 at the top and 36 of 140 in the partition, rule classes that stock blocks break too, and the SRAM, which has no layout
+   LVS                                       both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  device extraction, since the kit has no LVS deck (metal is traced to the cell pins), and the inside of the partition at the top
+   antenna                                   both         not run                    sign-off ``deskew_lane``, ``caliban_dsk``  all, since the kit has no antenna rules
+   router-rule check                         both         0 violations               sign-off ``deskew_lane``, ``caliban_dsk``
+   equivalence, routed netlists against RTL  both         equivalent                 sign-off ``deskew_lane``, ``caliban_dsk``  ``scan_en`` = 1 and the scan outputs, and one compare point of the top rests on 20,000 random cycles
+   clock-domain crossings                    both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  the handshakes' behaviour, which the testbench covers, and shift mode
+   reserved tracks and padding               both         pass                       ``check-rules``
+   clock layers                              top          miss                       ``check-rules``                            35 wire shapes of 4 tree nets leave M6 and M7 more than 1 um from a pin, listed as pending
+   scan shift                                both         all chains                 ``check-scan``                             capture
+   control outputs known after reset         both         pass                       ``check-reset-x``
+   release bars of the sign-off              both         not run
+   ========================================  ===========  =========================  =========================================  ===================================================================================================================================================
+
+9.2 Estimates
+-------------
+
+The SRAM model of the kit has a typical view only, which every corner uses.
+The figures that rest on it are therefore estimates. They are the timing of
+every partition path through an SRAM at SS and FF and the partition's timing
+models at those corners, the SRAM clock pins in the insertion delay and skew
+of Table 14, and the SRAM power of 29.99 mW in each partition, which rests
+on the typical view and on the 3.5 mW per macro of the partition's sign-off
+limits. With it the power of Table 12 and both drops of Table 11 are
+estimates too.
+
+The top's sign-off sees each partition through its abstract and its timing
+model. The port slack of Table 17 and the top's results of Table 18 rest on
+the partition's Liberty models, and only the flat figures time both levels
+from their own netlists and parasitics. The top's IR drop takes each
+partition as 37.98 mW spread over its supply pins and leaves its inside to
+the partition's own analysis, whose drop is added in Table 11. The top's
+power counts each partition with that one figure, the top's LVS and
+router-rule checks stop at the partition's pins, and its DRC includes the
+partition's layout without the SRAM's.
