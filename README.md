@@ -112,7 +112,7 @@ Open:
   reasons are in tb/README.rst;
 - the hand-off abstracts carry an obstruction on every reserved M6 and M7
   track, which the chip's router would read as blocked;
-- integration notes and release 1.0.
+- release 1.0; the integration notes (doc/integration.rst) carry the figures of `top_route_21`.
 
 ## RTL freeze
 
@@ -135,6 +135,6 @@ top sized from them:
 | `flow/` | Tcl flow library (`lib/`) and per-level scripts |
 | `tools/` | tool commands, synthesis script, hooks and tool notes |
 | `signoff/` | sign-off configurations, locked limits, bump feed points, pending list |
-| `doc/` | specification, interface, flow notes, review table |
+| `doc/` | specification, interface, flow notes, review table, integration notes (doc/integration.rst) |
 | `runs/` | run table, run records, pictures |
 | `scripts/`, `tests/cases/` | own checks and their bad inputs |
