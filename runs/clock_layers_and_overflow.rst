@@ -40,7 +40,13 @@ them first alone, with timing kept, still left 25 shapes on 3 nets.
    router violations               0                 0
    ==============================  ================  ================
 
-The flow's final setup slack fell by 3.8 ps. The sign-off run of
+The flow's final setup slack fell by 3.8 ps. The fix is not robust: a
+rebuild of the top on a partition abstract with its reserved-track markers
+taken out (a change that did not land) moved the placement, and the same
+routing setup then left 14 shapes on 2 non-leaf ``cfg_clk`` nets off M6
+and M7 (first ``clknet_5_1__f_cfg_clk`` at x 481 um, y 107 um), with final
+setup +1.0 ps. A routing pass of the clock nets alone, held to M6 and M7
+before the signal nets, is still needed. The sign-off run of
 ``top_route_22`` with its slack and electrical checks alone was started
 but had not finished when this record was written; the whole sign-off of
 the new layout was not run.
