@@ -106,6 +106,9 @@ Open:
 
 - one whole `make signoff` from a clean checkout on the current layout,
   which has not been run;
+- the clock-first route that clears the clock-layer rule on this build left
+  14 shapes on 2 `cfg_clk` nets on a rebuilt placement, so it is not yet
+  robust;
 - global routing of the top ends with 1,440 tracks of overflow (listed in
   `signoff/pending`), which detailed routing clears;
 - six surviving mutants (four of the partition, two of the top), whose
