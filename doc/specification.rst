@@ -208,7 +208,11 @@ the first. The count saturates at 65,535, above the longest multiframe of
 65,520 words (16 frames of 4,095 words). The count of words not yet read is
 10 bits wide. A release or a prime starts it from the words since the marker,
 held at 1,023 when that figure is larger, so that a start later than the
-store allows ends in a drop and not in a wrapped count.
+store allows ends in a drop and not in a wrapped count. A flag registered with
+the count is set when the count passes ``DROP_LIMIT`` and stays set until the
+next release or prime of the member, so that an admitted member whose count
+grows past 1,023 before the switch strobe is still seen as over. A member
+whose flag is set holds no next word.
 
 The count takes each strobe one cycle after the strobe is registered in the
 decision register, so that no adder follows the decision. In the cycle after a
@@ -280,9 +284,13 @@ Running
    word before the first strobe reaches it.
 
 Drop
-   When an active member loses lock, a count passes ``DROP_LIMIT``, or the
-   partition of an active member reports that a release named a marker that is
-   not in its store (``sts_release_error``), the group is dropped. The engine
+   When an active member loses lock, the count of an active member passes
+   ``DROP_LIMIT``, or the partition of an active member reports that a release
+   named a marker that is not in its store (``sts_release_error``), the group
+   is dropped. While the switch flag is set, the count of an admitted member
+   that has passed its prime delay is judged as well, so an admission that
+   leads by more than the store holds drops the group before the switch
+   strobe, and no strobe reads its store. The engine
    stops every lane, counts the drop, and returns to idle in the next cycle.
 
 The release waits for a fresh marker to keep the backlog of the group small.

@@ -116,11 +116,17 @@ module pointer_engine #(
   // decision register, a cycle late, so that no adder follows the decision.
   // The flags then tell whether the count, less a strobe still to be taken,
   // holds the next word.
+  // The over flag holds until the next start, because an admitted member
+  // that leads by more than the store keeps counting until the switch
+  // strobe and would wrap the count. A member that is over holds no word,
+  // so no strobe reads its overwritten store.
   logic [7:0][9:0] count_next;
+  logic [7:0]      over_next;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       count_next[m] = count[m] + 10'(sts_word[m]) - 10'(ctl_strobe[m]);
+      over_next[m]  = count_over[m] | (count_next[m] > 10'(DROP_LIMIT));
     end
   end
 
@@ -134,14 +140,14 @@ module pointer_engine #(
       for (int m = 0; m < 8; m++) begin
         if (start_count[m]) begin
           count[m]      <= since_count[m];
-          count_many[m] <= since_next[m] > 16'd1;
+          count_many[m] <= (since_next[m] > 16'd1) & (since_count[m] <= 10'(DROP_LIMIT));
           count_one[m]  <= since_next[m] == 16'd1;
           count_over[m] <= since_count[m] > 10'(DROP_LIMIT);
         end else begin
           count[m]      <= count_next[m];
-          count_many[m] <= count_next[m] > 10'd1;
-          count_one[m]  <= count_next[m] == 10'd1;
-          count_over[m] <= count_next[m] > 10'(DROP_LIMIT);
+          count_many[m] <= (count_next[m] > 10'd1) & !over_next[m];
+          count_one[m]  <= (count_next[m] == 10'd1) & !over_next[m];
+          count_over[m] <= over_next[m];
         end
       end
     end
@@ -269,11 +275,16 @@ module pointer_engine #(
 
   // Loss of lock, a count past the store, or a release that missed. The
   // count's drop test is registered with the count, which keeps the
-  // comparator off the path from the count to the commands.
+  // comparator off the path from the count to the commands. An admitted
+  // member joins the count test once it is ready while the switch flag is
+  // set, since the switch strobe would read it next.
   always_comb begin
     drop = 1'b0;
     for (int m = 0; m < 8; m++) begin
-      if (active[m] & ((ready[m] & !lock[m]) | count_over[m] | sts_release_error[m])) begin
+      if (active[m] & ((ready[m] & !lock[m]) | sts_release_error[m])) begin
+        drop = 1'b1;
+      end
+      if ((active[m] | (test_set[m] & ready[m])) & count_over[m]) begin
         drop = 1'b1;
       end
     end
