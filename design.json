@@ -70,7 +70,7 @@
       "+test=reset",
       "+test=reset_commit",
       "+test=markers",
-      "+test=release_backlog"
+      "+test=release_backlog,admit_past_store"
     ]
   },
   "spec": "doc/specification.rst",
