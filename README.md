@@ -111,12 +111,6 @@ Open:
   robust;
 - global routing of the top ends with 1,440 tracks of overflow (listed in
   `signoff/pending`), which detailed routing clears;
-- an RTL fault against specification section 5.1: the run
-  `admit_past_store` (tb/README.rst, section 5; not in the sign-off run
-  lists, which would then fail) admits a member leading the group by more
-  than 1,023 words, and its 10-bit count of unread words wraps instead of
-  ending in a drop, so its words come out 1,024 words late with no alarm
-  (listed in `signoff/pending`);
 - six surviving mutants (four of the partition, two of the top), whose
   reasons are in tb/README.rst;
 - the hand-off abstracts carry an obstruction on every reserved M6 and M7
