@@ -82,3 +82,21 @@ Table 2 gives the cases of the later review that held for the plan.
    LR-5  read answers are one word longer than the requests, so a ring  every request carries its data word, and the answer replaces it word   ``config`` (back-to-back reads and writes)
          that cannot stall overflows                                    for word with a fixed delay of 3 cycles
    ====  =============================================================  =====================================================================  ==============================================================
+
+3. Review of later changes
+==========================
+
+The RTL was changed once after its freeze, when a testbench run failed
+against specification section 5.1. The change was worked through the same
+concrete cases as the plan, and Table 3 gives the result.
+
+.. table:: Table 3. Findings on later changes
+
+   ====  ========  ================================================================  =====================================================================  ==============================================================
+   item  severity  failing case                                                      fix                                                                    covered by
+   ====  ========  ================================================================  =====================================================================  ==============================================================
+   CR-1  high      an admitted member that leads the group by more than 1,023 words  the over flag of the count holds from the count's start until the     ``admit_past_store`` (leads of 600, 900 with a late lock, and
+                   wraps its 10-bit count before the switch strobe, so the group      next release or prime; a member that is over holds no word; while the  1,100 words: drop before the switch strobe, every earlier word
+                   never drops and its words leave 1,024 words late; at a lead of    switch flag is set, a ready admitted member's count is judged too,     right, pending settings applied at once); the 12 other runs
+                   900 words the switch strobe reads an overwritten store            so the group drops before the switch strobe                            of the top
+   ====  ========  ================================================================  =====================================================================  ==============================================================
