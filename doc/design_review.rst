@@ -95,7 +95,7 @@ concrete cases as the plan, and Table 3 gives the result.
    ====  ========  ================================================================  =====================================================================  ==============================================================
    item  severity  failing case                                                      fix                                                                    covered by
    ====  ========  ================================================================  =====================================================================  ==============================================================
-   CR-1  high      an admitted member that leads the group by more than 1,023 words  the over flag of the count holds from the count's start until the     ``admit_past_store`` (leads of 600, 900 with a late lock, and
+   CR-1  high      an admitted member that leads the group by more than 1,023 words  the over flag of the count holds from the count's start until the      ``admit_past_store`` (leads of 600, 900 with a late lock, and
                    wraps its 10-bit count before the switch strobe, so the group     next release or prime; a member that is over holds no word; while the  1,100 words: drop before the switch strobe, every earlier word
                    never drops and its words leave 1,024 words late; at a lead of    switch flag is set, a ready admitted member's count is judged too,     right, pending settings applied at once); the 12 other runs
                    900 words the switch strobe reads an overwritten store            so the group drops before the switch strobe                            of the top
