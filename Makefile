@@ -71,7 +71,11 @@ BLOCK_VIEWS_$(TOP) := BLOCK_LEFS=$(LANE_VIEWS)/$(LANE).lef \
 # among each stage's inputs.
 LANE_VIEW_FILES := $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_TT.lib $(LANE_VIEWS)/$(LANE)_FF.lib
 
-$(LANE_VIEW_FILES): $(BUILD)/$(LANE)/views.odb ;
+# The views stage writes its database before the abstract, so the files are
+# touched after it: left older, they made every later run check each top
+# stage again and merge the top's GDS anew.
+$(LANE_VIEW_FILES): $(BUILD)/$(LANE)/views.odb
+	touch $@
 
 $(eval $(call layout_rule,$(TOP),floorplan,$(BUILD)/$(TOP)/synth.v constraints/$(TOP).func.sdc $(LANE_VIEW_FILES)))
 $(eval $(call layout_rule,$(TOP),scan,$(BUILD)/$(TOP)/floorplan.odb $(LANE_VIEW_FILES)))
@@ -82,6 +86,9 @@ $(eval $(call layout_rule,$(TOP),route,$(BUILD)/$(TOP)/cts.odb $(LANE_VIEW_FILES
 $(eval $(call layout_rule,$(TOP),eco,$(BUILD)/$(TOP)/route.odb $(LANE_VIEW_FILES)))
 $(eval $(call layout_rule,$(TOP),final,$(BUILD)/$(TOP)/eco.odb $(LANE_VIEW_FILES)))
 $(eval $(call views_rule,$(TOP),$(BUILD)/$(TOP)/final.odb $(LANE_VIEW_FILES)))
+
+# Both levels' views share the abstract and constraint procedures.
+$(BUILD)/$(LANE)/views.odb $(BUILD)/$(TOP)/views.odb: flow/abstract.tcl
 
 # ----------------------------------------------------------------------------
 # GDS, with the cells' and the partition's layouts merged
