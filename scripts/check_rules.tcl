@@ -677,6 +677,66 @@ if {$level eq "top"} {
 }
 
 # ----------------------------------------------------------------------------
+# Reserved tracks in the abstract
+# ----------------------------------------------------------------------------
+
+# The level's hand-off abstract must leave the same tracks open from edge to
+# edge. Every obstruction and pin shape of it that comes within spacing of
+# a minimum-width wire on a reserved track counts, wherever it lies along
+# the track. Abstract coordinates count from the die's lower left corner.
+proc abstract_boxes {master layers} {
+    set found {}
+    set boxes [lmap box [$master getObstructions] {list $box obstruction}]
+    foreach term [$master getMTerms] {
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] { lappend boxes [list $box "pin [$term getName]"] }
+        }
+    }
+    foreach item $boxes {
+        lassign $item box owner
+        if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { stop "[$master getName]: a via of the abstract has no technology via" }
+            foreach {name rect} [via_boxes $via {*}[$box getViaXY] $layers] {
+                dict lappend found $name [concat $rect [list "$owner via"]]
+            }
+            continue
+        }
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $layers} continue
+        dict lappend found [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner]
+    }
+    return $found
+}
+
+set abstract [env_list CHECK_ABSTRACT]
+if {$abstract eq ""} { stop "CHECK_ABSTRACT must name the level's abstract" }
+if {![file readable $abstract]} { stop "cannot read $abstract" }
+if {[$die xMin] != 0 || [$die yMin] != 0} { stop "the die of [$block getName] does not start at its origin" }
+if {[catch {read_lef $abstract} message]} { stop "cannot read $abstract: $message" }
+set abstract_master [[ord::get_db] findMaster [$block getName]]
+if {$abstract_master eq "NULL" || $abstract_master eq ""} { stop "$abstract holds no macro [$block getName]" }
+set abstract_size [list [$abstract_master getWidth] [$abstract_master getHeight]]
+if {$abstract_size ne [list [$die xMax] [$die yMax]]} {
+    stop "$abstract is [um [lindex $abstract_size 0]] by [um [lindex $abstract_size 1]] um, the die [um [$die xMax]] by [um [$die yMax]] um"
+}
+set abstract_shapes [abstract_boxes $abstract_master $layers]
+
+set abstract_rules [list $reserved_layer $centres]
+if {$level eq "top"} { set abstract_rules [list $trace_layer $lines $reserved_layer $centres] }
+foreach {layer_name tracks} $abstract_rules {
+    set entries [expr {[dict exists $abstract_shapes $layer_name] ? [dict get $abstract_shapes $layer_name] : {}}]
+    set hits [shapes_on_lines $tracks $entries $layer_name]
+    set blocking {}
+    dict for {centre owners} $hits { foreach owner $owners { lappend blocking $owner } }
+    set axis [expr {[[layer_of $layer_name] getDirection] eq "HORIZONTAL" ? "y" : "x"}]
+    judge "abstract $layer_name" [expr {[dict size $hits] == 0}] \
+        [format "%s: %d shapes on %s, %d on reserved tracks, %d of %d reserved tracks blocked. %s" \
+            [file tail $abstract] [llength $entries] $layer_name [llength [lsort -unique $blocking]] \
+            [dict size $hits] [llength $tracks] [describe_hits $hits [track_centres $block $layer_name] $axis 3]]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

@@ -21,9 +21,13 @@ TARGETS_CASES := $(wildcard tests/cases/check_targets_*.tcl)
 # Inputs of each level, $(1) the stage
 # ----------------------------------------------------------------------------
 
-partition_inputs = CHECK_LEVEL=partition CHECK_LEFS=$(SLVT_LEFS) CHECK_DEF=$(BUILD)/$(LANE)/$(1).def
+# The rule check reads each level's abstract, the one that the hand-off
+# carries.
+partition_inputs = CHECK_LEVEL=partition CHECK_LEFS=$(SLVT_LEFS) CHECK_DEF=$(BUILD)/$(LANE)/$(1).def \
+                   CHECK_ABSTRACT=$(BUILD)/$(LANE)/views/$(LANE).lef
 top_inputs       = CHECK_LEVEL=top CHECK_LEFS=$(SLVT_LEFS) CHECK_DEF=$(BUILD)/$(TOP)/$(1).def \
-                   CHECK_PARTITION_DEF=$(BUILD)/$(LANE)/$(1).def CHECK_PARTITION_LEF=$(PARTITION_LEF)
+                   CHECK_PARTITION_DEF=$(BUILD)/$(LANE)/$(1).def CHECK_PARTITION_LEF=$(PARTITION_LEF) \
+                   CHECK_ABSTRACT=$(BUILD)/$(TOP)/views/$(TOP).lef
 
 check-rules check-rules-cases:     private CHECK_SCRIPT = check_rules
 check-rules check-rules-cases:     private CHECK_STAGE  = $(RULES_STAGE)
