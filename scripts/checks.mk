@@ -78,3 +78,58 @@ check-rules-cases check-targets-cases:
 	        echo "$$case: failed as it must"; grep "^MISS  $$expect " $$log; \
 	    fi; \
 	done
+
+# ----------------------------------------------------------------------------
+# Top timing models against the routed top
+# ----------------------------------------------------------------------------
+
+# Each corner's Liberty model of the top is compared with the routed top
+# timed with its parasitics: setup and hold at the member and configuration
+# inputs, clock to output at the slice and configuration outputs, within 2%
+# or 2 ps. The routed top is timed once a corner (layout step), the model
+# in a session of its own (model step). $(1) corner, $(2) bad case, $(3)
+# report suffix.
+MODELS_DIR   = $(BUILD)/models
+MODELS_CASES := $(wildcard tests/cases/check_models_*.tcl)
+
+check_models = env MODELS_CORNER=$(1) MODELS_LIBERTY="$(LIBERTY_$(1)) $(MACRO_LIBERTY)" \
+    MODELS_PARTITION_LIB=$(BUILD)/$(LANE)/views/$(LANE)_$(1).lib \
+    MODELS_NETLIST=$(BUILD)/$(TOP)/final.v MODELS_SPEF=$(BUILD)/$(TOP)/final.spef \
+    MODELS_SDC=$(BUILD)/$(TOP)/views.sdc MODELS_MODEL=$(BUILD)/$(TOP)/views/$(TOP)_$(1).lib \
+    MODELS_TABLE=$(MODELS_DIR)/layout_$(1).txt MODELS_WRAPPER=$(MODELS_DIR)/wrapper_$(1).v \
+    MODELS_REPORT=$(MODELS_DIR)/models_$(1)$(3).rpt MODELS_EDIT=$(2)
+
+.PHONY: check-models check-models-cases
+
+$(MODELS_DIR)/layout_%.txt: $(BUILD)/$(TOP)/views.odb scripts/check_models.tcl
+	mkdir -p $(MODELS_DIR)
+	$(call check_models,$*,,) MODELS_STEP=layout sta -no_splash -exit scripts/check_models.tcl \
+	    > $(MODELS_DIR)/layout_$*.log 2>&1 || { tail -20 $(MODELS_DIR)/layout_$*.log; exit 1; }
+	grep '^check_models' $(MODELS_DIR)/layout_$*.log
+
+check-models: $(MODELS_DIR)/layout_SS.txt $(MODELS_DIR)/layout_FF.txt
+	@status=0; \
+	$(call check_models,SS,,) MODELS_STEP=model sta -no_splash -exit scripts/check_models.tcl > $(MODELS_DIR)/models_SS.log 2>&1 || status=1; \
+	grep -E '^(pass|MISS) ' $(MODELS_DIR)/models_SS.log || { tail -20 $(MODELS_DIR)/models_SS.log; status=1; }; \
+	grep -A6 '^group ' $(MODELS_DIR)/models_SS.log; \
+	$(call check_models,FF,,) MODELS_STEP=model sta -no_splash -exit scripts/check_models.tcl > $(MODELS_DIR)/models_FF.log 2>&1 || status=1; \
+	grep -E '^(pass|MISS) ' $(MODELS_DIR)/models_FF.log || { tail -20 $(MODELS_DIR)/models_FF.log; status=1; }; \
+	grep -A6 '^group ' $(MODELS_DIR)/models_FF.log; \
+	exit $$status
+
+# Each bad case edits the slow model and must fail on the miss that it names.
+check-models-cases: $(MODELS_DIR)/layout_SS.txt
+	@if [ -z "$(MODELS_CASES)" ]; then echo "no bad cases for check_models"; exit 1; fi
+	@for case in $(MODELS_CASES); do \
+	    expect=$$(sed -n 's/^# expect: *//p' $$case); \
+	    name=$$(basename $$case .tcl); \
+	    log=$(MODELS_DIR)/$$name.log; \
+	    if [ -z "$$expect" ]; then echo "$$case: no expected miss named"; exit 1; fi; \
+	    if $(call check_models,SS,$$case,_$$name) MODELS_STEP=model sta -no_splash -exit scripts/check_models.tcl > $$log 2>&1; then \
+	        echo "$$case: the check passed a bad input"; exit 1; \
+	    elif ! grep -qF "MISS  models SS: $$expect" $$log; then \
+	        echo "$$case: the check failed without a miss of $$expect"; tail -10 $$log; exit 1; \
+	    else \
+	        echo "$$case: failed as it must"; grep '^MISS' $$log; \
+	    fi; \
+	done
