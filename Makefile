@@ -120,15 +120,26 @@ power-sources: $(BUILD)/$(TOP)/final.odb
 
 HANDOFF := $(BUILD)/handoff
 
+# Every file comes from this build: GDS, abstract, Liberty of each corner,
+# routed netlist, the one SPEF (the kit has one set of extraction rules),
+# the SDC of each mode and the rule report of the final DEFs. A rule miss
+# is handed off as reported, and the manifest gives each level's last
+# sign-off verdict.
 handoff: $(BUILD)/$(LANE)/final.gds $(BUILD)/$(TOP)/final.gds $(BUILD)/$(LANE)/views.odb $(BUILD)/$(TOP)/views.odb
-	for block in $(LANE) $(TOP); do \
+	rm -rf $(HANDOFF)
+	-$(MAKE) --no-print-directory check-rules
+	set -e; for block in $(LANE) $(TOP); do \
 	    mkdir -p $(HANDOFF)/$$block; \
 	    cp $(BUILD)/$$block/final.gds $(HANDOFF)/$$block/$$block.gds; \
 	    cp $(BUILD)/$$block/final.v $(HANDOFF)/$$block/$$block.v; \
 	    cp $(BUILD)/$$block/final.spef $(HANDOFF)/$$block/$$block.spef; \
-	    cp $(BUILD)/$$block/views/$$block.lef $(BUILD)/$$block/views/$$block_*.lib $(HANDOFF)/$$block/; \
+	    cp $(BUILD)/$$block/views/$$block.lef $(HANDOFF)/$$block/; \
+	    for corner in SS TT FF; do cp $(BUILD)/$$block/views/$${block}_$$corner.lib $(HANDOFF)/$$block/ || exit 1; done; \
 	    cp constraints/$$block.func.sdc constraints/$$block.shift.sdc $(HANDOFF)/$$block/; \
+	    cp $(CHECK_DIR)/check_rules_$${block}_final.log $(HANDOFF)/$$block/$$block.rules.log; \
 	done
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(BUILD) $(LANE) $(TOP)
+	grep -E '^(commit|worktree|parasitics|name           |signoff|rules)' $(HANDOFF)/manifest.toml
 	ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------
