@@ -109,10 +109,14 @@ $(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(LANE)/final.gds 
 # Bump feed points of the top for the IR-drop run
 # ----------------------------------------------------------------------------
 
-# The file is committed, since sign-off reads it; this rule writes it again
-# from the top's M9 straps whenever the outline moves them.
-power-sources: $(BUILD)/$(TOP)/final.odb
-	python3 scripts/power_sources.py $(BUILD)/$(TOP)/final.def signoff/$(TOP).power.toml
+# The file is committed, since sign-off reads it, and sign-off compares it
+# with the one built here ([[rebuilt]] in its configuration). This rule
+# writes both from the top's M9 straps.
+$(BUILD)/$(TOP)/power.toml: $(BUILD)/$(TOP)/final.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/$(TOP)/final.def $@
+
+power-sources: $(BUILD)/$(TOP)/power.toml
+	cp $< signoff/$(TOP).power.toml
 
 # ----------------------------------------------------------------------------
 # Hand-off views of each level
@@ -197,7 +201,7 @@ check-floorplan-cases: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
 OWN_CHECKS := check-rules check-targets flat-timing check-scan check-reset-x equivalence check-flow-results
 
 .PHONY: signoff
-signoff: gds views handoff power-sources
+signoff: gds views handoff $(BUILD)/$(TOP)/power.toml
 	failed=""; \
 	signoff run signoff/$(LANE).toml -j $(THREADS) || failed="$$failed signoff-$(LANE)"; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed signoff-$(TOP)"; \

@@ -16,6 +16,12 @@ gds   = "build/caliban_dsk/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# The bump feed points are generated from the top's final DEF by
+# scripts/power_sources.py (make power-sources)
+[[rebuilt]]
+committed = "signoff/caliban_dsk.power.toml"
+built     = "build/caliban_dsk/power.toml"
+
 [[macro]]
 name = "deskew_lane"
 lef  = "build/deskew_lane/views/deskew_lane.lef"
