@@ -333,6 +333,21 @@ partition is left out of the obstruction, since it is the pin's own net and
 would stand in the end-of-line keep-out of the top wire that lands on the
 pin.
 
+The floorplans mark every reserved track with a wire-wide obstruction, so
+that each level's own router keeps off it. The abstracts leave these
+markers out, since the level above routes there. The top's abstract is
+covered on M1 to M8 over the whole die, the partitions included, except
+for bands of 0.048 um on each side of the centre of every reserved M6 track
+of the partition row and every reserved M7 track, which run from edge to
+edge, and a 0.3 um edge band on M4 and M5 where the pins are. Its M9
+supply pins stay as drawn. The rule check reads both abstracts and counts
+any shape on a reserved track.
+
+The timing views are written one corner a session, from the functional
+SDC less its ``set_driving_cell`` lines. A driving cell on the clock port
+would count into every arc of the model, and ``set_drive 0`` does not
+remove it once the SDC has set one.
+
 The flow holds ``test_mode`` at 0, so its nets get no wire estimate and
 carry no slew, and design repair passed by one of them that runs from the
 centre to the west end of the south strip (1.061 ns of slew at sign-off

@@ -85,6 +85,8 @@ step reset-unknown-cases make check-reset-x-cases
 step_listed flat_timing flat-timing make flat-timing
 step flat-timing-case make flat-timing-case
 step rules-cases make check-rules-cases
+step models make check-models
+step models-cases make check-models-cases
 step targets-cases make check-targets-cases
 
 # ----------------------------------------------------------------------------

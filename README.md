@@ -76,7 +76,10 @@ equivalence, scan, reset and flat-timing checks with their bad inputs, and
 
 `make gds views handoff` builds both levels to GDS and collects the
 hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
-SDC) in `build/handoff/`. `make signoff` rebuilds every level, signs off the
+SDC) with the rule report in `build/handoff/`. Its `manifest.toml` lists
+every file with its size and sha256, the commit of the build and each
+level's last sign-off verdict. `make check-models` compares the top's SS
+and FF Liberty models with the routed top. `make signoff` rebuilds every level, signs off the
 partition, then the top, and runs every own check. `make model` runs the
 protocol models.
 
