@@ -33,12 +33,12 @@ endef
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# $(1) block, $(2) stage, $(3) inputs
 # A stage runs again only when the content of its inputs has changed, so
 # that a checkout with new file dates keeps the databases that still hold.
+# The stages that route also read the hook for clock nets off their layers.
 # $(1) block, $(2) stage, $(3) inputs
 define layout_rule
-$(BUILD)/$(1)/$(2).odb: flow/$(1)/$(2).tcl $(3) $(FLOW_LIBRARY) $(wildcard $(ROUTER_HOOKS)/$(2).tcl)
+$(BUILD)/$(1)/$(2).odb: flow/$(1)/$(2).tcl $(3) $(FLOW_LIBRARY) $(wildcard $(ROUTER_HOOKS)/$(2).tcl) $(if $(filter route eco,$(2)),$(ROUTER_HOOKS)/clock_strays.tcl)
 	mkdir -p $(BUILD)/$(1)
 	scripts/same_inputs.sh check $$@ $$^ || { \
 	    env FLOW_BLOCK=$(1) FLOW_HOOKS=$(ROUTER_HOOKS) THREADS=$(THREADS) $(BLOCK_VIEWS_$(1)) \
