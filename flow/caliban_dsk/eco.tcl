@@ -43,6 +43,7 @@ foreach round {1 2 3} {
     global_route -end_incremental
     route_in_detail
 }
+reroute_clock_strays $upper_clock_nets {M6 M7} M2
 
 check_supplies
 save_stage eco

@@ -14,7 +14,6 @@ read_constraints
 set clock_layers M6-M7
 set_routing_layers -signal M2-M7 -clock $clock_layers
 set upper_clock_nets [upper_clock_nets {clk cfg_clk} fakeram_256x128]
-set detail_route_options {}
 run_hook route
 pad_wide_cells 6 1
 
@@ -30,10 +29,10 @@ report_stage_timing global_route
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The non-leaf clock nets go first and keep to their guides' layers, M6 and
-# M7. Routed among the signal nets, a few stepped between adjacent M6 tracks
-# through M5 and M4, which the clock layer rule counts.
-route_in_detail {*}$detail_route_options
+# A few non-leaf clock nets step between adjacent M6 tracks through M5,
+# which the clock layer rule counts. They are routed again one by one.
+route_in_detail
+reroute_clock_strays $upper_clock_nets {M6 M7} M2
 
 check_supplies
 save_stage route

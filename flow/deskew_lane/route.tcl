@@ -30,6 +30,7 @@ report_stage_timing global_route
 # ----------------------------------------------------------------------------
 
 route_in_detail
+reroute_clock_strays $upper_clock_nets {M5 M6} M2
 
 check_supplies
 save_stage route

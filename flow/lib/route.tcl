@@ -39,6 +39,107 @@ proc route_in_detail {args} {
 }
 
 # ----------------------------------------------------------------------------
+# Non-leaf clock wires off the clock layers
+# ----------------------------------------------------------------------------
+
+# The router now and then steps a clock wire between adjacent M6 tracks
+# through M5, where a step through M7 was taken. Such nets are routed again
+# one by one with every other net in place (the routing hook), and the rule
+# check judges the result. Shapes within reach of a pin are the ways into it.
+proc clock_strays {nets layers reach} {
+    set strays {}
+    foreach net $nets {
+        if {[llength [clock_stray_shapes $net $layers $reach]]} { lappend strays $net }
+    }
+    return $strays
+}
+
+# Shapes of a net off the layer pair and beyond reach of its pins, each as
+# its layers and box in dbu.
+proc clock_stray_shapes {net layers reach} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set grow [expr {round($reach * $unit)}]
+    set areas {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend areas [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+    foreach term [$net getBTerms] {
+        foreach pin [$term getBPins] {
+            set box [$pin getBBox]
+            lappend areas [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+        }
+    }
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            set names [list [[$shape getTechLayer] getName]]
+        }
+        if {[lindex $names 0] in $layers && [lindex $names end] in $layers} continue
+        set near 0
+        foreach area $areas {
+            lassign $area x1 y1 x2 y2
+            if {[$shape xMin] >= $x1 && [$shape yMin] >= $y1 && [$shape xMax] <= $x2 && [$shape yMax] <= $y2} { set near 1; break }
+        }
+        if {!$near} { lappend shapes [list $names [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+    }
+    return $shapes
+}
+
+# Signal and leaf clock nets with wire on the given layers within grow dbu
+# of a box, which stand in the way of a clock net's own track.
+proc nets_near {boxes layers grow skip} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getName] in $skip} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        set hit 0
+        while {!$hit && [$iterator next $shape]} {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getName] ni $layers} continue
+            foreach box $boxes {
+                lassign $box x1 y1 x2 y2
+                if {[$shape xMax] >= $x1 - $grow && [$shape xMin] <= $x2 + $grow && [$shape yMax] >= $y1 - $grow && [$shape yMin] <= $y2 + $grow} { set hit 1; break }
+            }
+        }
+        if {$hit} { lappend found $net }
+    }
+    return $found
+}
+
+# Passes go on while they clear nets, since a net that could not be
+# routed again may find room once the others have moved.
+proc reroute_clock_strays {nets layers signal_bottom} {
+    set ::clock_pair $layers
+    set ::signal_bottom $signal_bottom
+    set ::clock_strays [clock_strays $nets $layers 1.0]
+    set before [expr {[llength $::clock_strays] + 1}]
+    set pass 0
+    while {[llength $::clock_strays] > 0 && [llength $::clock_strays] < $before && $pass < 3} {
+        incr pass
+        set before [llength $::clock_strays]
+        puts "clock strays: pass $pass, $before of [llength $nets] non-leaf clock nets off [join $layers -] [lmap net [lrange $::clock_strays 0 4] {$net getName}]"
+        run_hook clock_strays
+        set ::clock_strays [clock_strays $nets $layers 1.0]
+    }
+    puts "clock strays: [llength $::clock_strays] nets left [lmap net [lrange $::clock_strays 0 4] {$net getName}], router violations: [detailed_route_num_drvs]"
+    return [llength $::clock_strays]
+}
+
+# ----------------------------------------------------------------------------
 # Fill and extraction
 # ----------------------------------------------------------------------------
 
