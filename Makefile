@@ -196,16 +196,20 @@ check-floorplan-cases: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
 # ----------------------------------------------------------------------------
 
 # Rebuilds both levels to GDS, the top's ECO included, signs off the
-# partition and then the top, and runs every own check. All of it runs even
-# when a part fails, and the last line counts the failures.
-OWN_CHECKS := check-rules check-targets flat-timing check-scan check-reset-x equivalence check-flow-results
+# partition and then the top, runs every own check and collects the
+# hand-off views with the verdicts. All of it runs even when a part fails,
+# and the last line counts the failures. SIGNOFF_OPTIONS=--release applies
+# the release bars to both levels.
+OWN_CHECKS      := check-rules check-targets flat-timing check-scan check-reset-x equivalence check-flow-results check-models
+SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff
-signoff: gds views handoff $(BUILD)/$(TOP)/power.toml
+signoff: gds views $(BUILD)/$(TOP)/power.toml
 	failed=""; \
-	signoff run signoff/$(LANE).toml -j $(THREADS) || failed="$$failed signoff-$(LANE)"; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed signoff-$(TOP)"; \
+	signoff run signoff/$(LANE).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || failed="$$failed signoff-$(LANE)"; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || failed="$$failed signoff-$(TOP)"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 

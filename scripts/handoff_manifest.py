@@ -56,6 +56,8 @@ def signoff_verdict(build, block):
     verdict = data.get("verdict", "")
     if not verdict:
         return "unreadable", f"{report} gives no verdict"
+    if data.get("release"):
+        verdict = f"{verdict} (release)"
     changed = []
     for name, digest in sorted(data.get("inputs", {}).items()):
         path = pathlib.Path(name)
