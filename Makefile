@@ -71,7 +71,11 @@ BLOCK_VIEWS_$(TOP) := BLOCK_LEFS=$(LANE_VIEWS)/$(LANE).lef \
 # among each stage's inputs.
 LANE_VIEW_FILES := $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_SS.lib $(LANE_VIEWS)/$(LANE)_TT.lib $(LANE_VIEWS)/$(LANE)_FF.lib
 
-$(LANE_VIEW_FILES): $(BUILD)/$(LANE)/views.odb ;
+# The views stage writes its database before the abstract, so the files are
+# touched after it: left older, they made every later run check each top
+# stage again and merge the top's GDS anew.
+$(LANE_VIEW_FILES): $(BUILD)/$(LANE)/views.odb
+	touch $@
 
 $(eval $(call layout_rule,$(TOP),floorplan,$(BUILD)/$(TOP)/synth.v constraints/$(TOP).func.sdc $(LANE_VIEW_FILES)))
 $(eval $(call layout_rule,$(TOP),scan,$(BUILD)/$(TOP)/floorplan.odb $(LANE_VIEW_FILES)))
@@ -82,6 +86,9 @@ $(eval $(call layout_rule,$(TOP),route,$(BUILD)/$(TOP)/cts.odb $(LANE_VIEW_FILES
 $(eval $(call layout_rule,$(TOP),eco,$(BUILD)/$(TOP)/route.odb $(LANE_VIEW_FILES)))
 $(eval $(call layout_rule,$(TOP),final,$(BUILD)/$(TOP)/eco.odb $(LANE_VIEW_FILES)))
 $(eval $(call views_rule,$(TOP),$(BUILD)/$(TOP)/final.odb $(LANE_VIEW_FILES)))
+
+# Both levels' views share the abstract and constraint procedures.
+$(BUILD)/$(LANE)/views.odb $(BUILD)/$(TOP)/views.odb: flow/abstract.tcl
 
 # ----------------------------------------------------------------------------
 # GDS, with the cells' and the partition's layouts merged
@@ -102,10 +109,14 @@ $(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(LANE)/final.gds 
 # Bump feed points of the top for the IR-drop run
 # ----------------------------------------------------------------------------
 
-# The file is committed, since sign-off reads it; this rule writes it again
-# from the top's M9 straps whenever the outline moves them.
-power-sources: $(BUILD)/$(TOP)/final.odb
-	python3 scripts/power_sources.py $(BUILD)/$(TOP)/final.def signoff/$(TOP).power.toml
+# The file is committed, since sign-off reads it, and sign-off compares it
+# with the one built here ([[rebuilt]] in its configuration). This rule
+# writes both from the top's M9 straps.
+$(BUILD)/$(TOP)/power.toml: $(BUILD)/$(TOP)/final.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/$(TOP)/final.def $@
+
+power-sources: $(BUILD)/$(TOP)/power.toml
+	cp $< signoff/$(TOP).power.toml
 
 # ----------------------------------------------------------------------------
 # Hand-off views of each level
@@ -113,15 +124,26 @@ power-sources: $(BUILD)/$(TOP)/final.odb
 
 HANDOFF := $(BUILD)/handoff
 
+# Every file comes from this build: GDS, abstract, Liberty of each corner,
+# routed netlist, the one SPEF (the kit has one set of extraction rules),
+# the SDC of each mode and the rule report of the final DEFs. A rule miss
+# is handed off as reported, and the manifest gives each level's last
+# sign-off verdict.
 handoff: $(BUILD)/$(LANE)/final.gds $(BUILD)/$(TOP)/final.gds $(BUILD)/$(LANE)/views.odb $(BUILD)/$(TOP)/views.odb
-	for block in $(LANE) $(TOP); do \
+	rm -rf $(HANDOFF)
+	-$(MAKE) --no-print-directory check-rules
+	set -e; for block in $(LANE) $(TOP); do \
 	    mkdir -p $(HANDOFF)/$$block; \
 	    cp $(BUILD)/$$block/final.gds $(HANDOFF)/$$block/$$block.gds; \
 	    cp $(BUILD)/$$block/final.v $(HANDOFF)/$$block/$$block.v; \
 	    cp $(BUILD)/$$block/final.spef $(HANDOFF)/$$block/$$block.spef; \
-	    cp $(BUILD)/$$block/views/$$block.lef $(BUILD)/$$block/views/$$block_*.lib $(HANDOFF)/$$block/; \
+	    cp $(BUILD)/$$block/views/$$block.lef $(HANDOFF)/$$block/; \
+	    for corner in SS TT FF; do cp $(BUILD)/$$block/views/$${block}_$$corner.lib $(HANDOFF)/$$block/ || exit 1; done; \
 	    cp constraints/$$block.func.sdc constraints/$$block.shift.sdc $(HANDOFF)/$$block/; \
+	    cp $(CHECK_DIR)/check_rules_$${block}_final.log $(HANDOFF)/$$block/$$block.rules.log; \
 	done
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(BUILD) $(LANE) $(TOP)
+	grep -E '^(commit|worktree|parasitics|name           |signoff|rules)' $(HANDOFF)/manifest.toml
 	ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------
@@ -174,16 +196,20 @@ check-floorplan-cases: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/place.odb
 # ----------------------------------------------------------------------------
 
 # Rebuilds both levels to GDS, the top's ECO included, signs off the
-# partition and then the top, and runs every own check. All of it runs even
-# when a part fails, and the last line counts the failures.
-OWN_CHECKS := check-rules check-targets flat-timing check-scan check-reset-x equivalence check-flow-results
+# partition and then the top, runs every own check and collects the
+# hand-off views with the verdicts. All of it runs even when a part fails,
+# and the last line counts the failures. SIGNOFF_OPTIONS=--release applies
+# the release bars to both levels.
+OWN_CHECKS      := check-rules check-targets flat-timing check-scan check-reset-x equivalence check-flow-results check-models
+SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff
-signoff: gds views handoff power-sources
+signoff: gds views $(BUILD)/$(TOP)/power.toml
 	failed=""; \
-	signoff run signoff/$(LANE).toml -j $(THREADS) || failed="$$failed signoff-$(LANE)"; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || failed="$$failed signoff-$(TOP)"; \
+	signoff run signoff/$(LANE).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || failed="$$failed signoff-$(LANE)"; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_OPTIONS) || failed="$$failed signoff-$(TOP)"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 
