@@ -134,7 +134,54 @@ With the adjustment at 0.2, 0.15 and 0.1 instead of 0.25 the same placement
 routed globally with 129, 62 and 2 tracks of overflow, so a few edges beside
 the M5 strap columns are close to full even without the margin that the
 adjustment keeps for the detailed router. The adjustment was not changed.
-The overflow stays open in signoff/pending. The cuts that would most likely
-remove it are M3 straps for the top's own cells, which need via stacks only
-where they cross the M6 straps, or repeater rows kept out of the strap
-columns; neither was tried.
+The overflow stays open in signoff/pending.
+
+3. M3 straps for the top's cells
+================================
+
+A sixth attempt was made on the top rebuilt with the pointer engine's new
+RTL, whose first global route reads 1,873 tracks of overflow (M2 507, M4
+745, M6 590) at -48.7 ps of setup. On that database 1,434 of the 1,873
+tracks lay in the two gcells under each M5 strap pair, where every rail
+takes a V2, V3 and V4 stack whose 0.046 um M4 pad covers two M4 tracks
+every 0.27 um. With the V3 and V4 cuts deleted, global routing alone read
+1,586 tracks and the strap-column peak was gone; deleting the V2 cuts
+changed nothing. Only 14% of the nets that cross the overflowing edges of
+those columns have a pin there, so keeping repeaters out of the columns was
+not run.
+
+The grid was then drawn with M3 straps in place of the M5 straps over the
+top's cells (a pair every 5.4 um, VIA23 onto the rails), with V3 to V5
+stacks only under the M6 straps, and with 0.12 um M5 straps over the M3
+straps without cuts to the rails, since M3 alone left the north of the
+centre at 2.56% static drop on VDD. Table 5 gives the figures.
+
+.. table:: Table 5. M3 straps of the top
+
+   =========================================  ======  ======  ======  =======  =====================  ========================  ================
+   run                                        M2      M4      M6      total    setup at global route  final setup, hold, cells  IR VDD, VSS
+   =========================================  ======  ======  ======  =======  =====================  ========================  ================
+   M5 straps (rebuilt on the new RTL)         507     745     590     1,873    -48.7 ps               not run                   not run
+   M3 straps                                  189     130     124     452      -65.6 ps               -31.9, +20.0, 75,172      2.56%, 1.76%
+   M3 straps with M5 straps over them         185     120     105     416      -1.8 ps                +7.0, +20.0, 71,437       2.03%, 1.68%
+   =========================================  ======  ======  ======  =======  =====================  ========================  ================
+
+The maps of the first and last run, drawn by scripts/congestion_map.py from
+their congestion reports, follow.
+
+.. image:: pictures/top_global_route_overflow_m5_straps.png
+
+.. image:: pictures/top_global_route_overflow_m3_straps.png
+
+The last setup cut the overflow by 78% and routed without violations, but
+its VDD drop of 2.03% (21 of 465,442 points) is over the top's share of
+2%, so it did not land. With every remaining grid cut and pad deleted, the
+same placement still read 436 tracks: what is left sits at the edges of the
+``lane_N_middle`` placement regions (the worst at x 768 um, the east edge of
+lane 5's region, where 126 repair buffers stand beside the region on the
+transport nets) and in the crossbar (x 620 to 680 um), so it is placement
+work. The setup figures at global route of these runs swing by over 60 ps
+between placements, with the same worst path from a transport stage to the
+crossbar, so they are not judged as gains of the grid. Static drop was read
+by the sign-off's IR check alone on each layout; more V3 and V4 stacks
+between the M6 straps were not tried.
