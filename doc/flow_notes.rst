@@ -130,24 +130,25 @@ partitions' M4, M5 and M6 tracks coincide with the top's.
    =========================  =======================
    south strip                5.184 um (port buffers)
    partition row              91.008 um
-   north strip                56.064 um
-   height                     152.256 um
+   north strip                67.200 um
+   height                     163.392 um
    channels                   10.8 um
    west and east margins      4.32 um
-   centre                     110.16 um
-   width                      1,244.592 um
-   long side over short side  8.17
+   centre                     172.8 um
+   width                      1,307.232 um
+   long side over short side  8.0006
    =========================  =======================
 
 The north strip carries, at its widest cut next to the centre, four 259-bit
 words, four sets of ``sts_`` and ``ctl_`` signals, the settings bus, status
 and the clock trunk, about 1,200 wires. M4 and M6 give 36.5 tracks per um of
-height, 25.5 at 70%, so the wires need 47 um. The rest of the 56 um holds the
-rows of transport registers and the M6 supply pairs. The centre was planned
+height, 25.5 at 70%, so the plan gave the wires 47 um of a 56 um strip.
+The placed top carried 1,715 nets at that cut, so the strip was sized from
+the measured count to 67.2 um at 70% of its tracks. The centre was planned
 at 110 um from its 4,100 vertical wires on M3, M5 and M7 at 70% of their
-tracks (M7 less its reserved quarter). Should the partitions come out
-narrower, the centre takes any width that the long side still lacks for
-eight times the short side.
+tracks (M7 less its reserved quarter). It takes any width that the long
+side still lacks for eight times the short side, which with the taller
+strip is 172.8 um.
 
 3.2 Pins
 --------
