@@ -143,8 +143,8 @@ The north strip carries, at its widest cut next to the centre, four 259-bit
 words, four sets of ``sts_`` and ``ctl_`` signals, the settings bus, status
 and the clock trunk, about 1,200 wires. M4 and M6 give 36.5 tracks per um of
 height, 25.5 at 70%, so the plan gave the wires 47 um of a 56 um strip.
-The placed top carried 1,715 nets at that cut, so the strip was sized from
-the measured count to 67.2 um at 70% of its tracks. The centre was planned
+The routed run of the 56 um strip carried 1,715 nets at that cut, so the
+strip was sized from that count to 67.2 um at 70% of its tracks. The centre was planned
 at 110 um from its 4,100 vertical wires on M3, M5 and M7 at 70% of their
 tracks (M7 less its reserved quarter). It takes any width that the long
 side still lacks for eight times the short side, which with the taller
