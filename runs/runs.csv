@@ -37,3 +37,8 @@ top_route_19,caliban_dsk,route,-6.9,-35.0,10.8,0.0,1502,0,8878.9,63337,,1285,sou
 top_route_20,caliban_dsk,final,19.9,0.0,20.1,0.0,1189,0,9968.1,76360,,,cuts between M7 strap ends and the M8 straps over them (7176); placement and routing as top_route_18; IR 1.62% VDD and 1.83% VSS
 top_route_21,caliban_dsk,final,5.6,0.0,19.8,0.0,1440,0,9324.7,77011,,,late gated branch driven from one level higher and a third ECO round; flat skew 108.2 ps SS and 63.7 ps FF; flat +6.2/+27.8 ps SS; IR 1.69% VDD and 1.85% VSS
 top_route_22,caliban_dsk,final,1.8,0.0,20.0,0.0,1440,0,9302.3,76709,,,non-leaf clock nets routed first without timing in the detailed route; 0 clock shapes off M6 and M7; whole sign-off not run
+top_route_23,caliban_dsk,final,-12.3,-293.5,11.9,0.0,1850,0,9777.7,74043,,,pointer engine RTL 53b3872 and open abstracts; clock-first route without timing plus clock-net trials; 1 clock net left off M6-M7 after the ECO; not kept
+top_route_24,caliban_dsk,final,3.7,0.0,20.1,0.0,1850,0,9875.0,75188,,,timing-driven route; stray clock nets routed again first without timing in 3 rounds: 6 to 5 to 4 nets; not kept
+top_route_25,caliban_dsk,final,4.6,0.0,19.1,0.0,1850,0,9855.8,74958,,,timing-driven route; stray clock nets routed again in trials (held to M6-M7 or with neighbours within 2-4 um torn out), one pass; check-rules 9 of 9 at the top
+top_m3_straps_1,caliban_dsk,final,-31.9,,20.0,,452,0,,75172,,,M3 straps replace the top's M5 straps (V3-V5 only under M6 straps); IR VDD 2.56% fails the 2% share; not kept
+top_m3_straps_2,caliban_dsk,final,7.0,,20.0,,416,0,,71437,,,M3 straps with 0.12 um M5 straps over them, no cuts to the rails; IR VDD 2.03% fails the 2% share (VSS 1.68%); not kept
