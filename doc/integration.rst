@@ -21,31 +21,42 @@ under their partitions, the slice outputs leave on the north edge over the
 centre, and the management ring and the test pins are on the west edge.
 
 Ports, packets and registers are given in the Caliban-DSK interface
-document, and the floorplan is derived in the Caliban-DSK flow notes. Each
-figure below names the run that produced it, so that the figures of the
-release build can replace it row by row. The runs are those of Table 1,
-built from the RTL of commit ``18122d6`` and the layout scripts of commit
-``a99b91b``.
+document, and the floorplan is derived in the Caliban-DSK flow notes. The
+figures below come from the release build, a ``make signoff`` of commit
+``5c9702e`` from a clean checkout with the release bars applied
+(``SIGNOFF_OPTIONS=--release``). It synthesizes and lays out both levels,
+signs off the partition and then the top, and collects the hand-off views.
+Its RTL is that of the freeze (``18122d6``) with one later change to the
+pointer engine (commit ``53b3872``): the count of a member admitted by a
+commit is judged while the switch flag is set, and its over flag holds until
+the member's next release or prime, so an admission that leads the group by
+more than the store holds drops the group before the switch strobe
+(specification, Sections 5.1 and 5.2). Each figure names the run that
+produced it, and the runs are those of Table 1.
 
 .. table:: Table 1. Runs that give the figures
 
-   ========================  ==============================================================  ===================================================
-   run                       content                                                         result
-   ========================  ==============================================================  ===================================================
-   ``lane_route_6``          partition layout flow to routed DEF and GDS                     setup +116.7 ps, hold +11.6 ps, 0 router violations
-   ``top_route_21``          top layout flow with three ECO rounds, to routed DEF and GDS    setup +5.6 ps, hold +19.8 ps, 0 router violations
-   sign-off ``deskew_lane``  whole sign-off run of the partition on ``lane_route_6``         SIGNOFF PASS
-   sign-off ``caliban_dsk``  whole sign-off run of the top on ``top_route_21``               SIGNOFF PASS, 29 checks passed
-   ``flat-timing``           both routed levels linked as one, with both levels' parasitics  pass at SS and FF
-   ``check-rules``           reserved tracks, padding and clock layers on both final DEFs    partition pass, top misses the clock-layer rule
-   ``check-scan``            scan shift through every chain of the routed netlists           4 of 4 and 16 of 16 chains
-   ``check-targets``         utilization, channels and cell flavours                         pass at both levels
-   ========================  ==============================================================  ===================================================
+   =======================================  ===============================================================================================  =======================================================
+   run                                      content                                                                                          result
+   =======================================  ===============================================================================================  =======================================================
+   flow of the release build, partition     layout flow of ``deskew_lane`` to routed DEF, GDS and views                                      setup +116.7 ps, hold +11.6 ps, 0 router violations
+   flow of the release build, top           layout flow of ``caliban_dsk`` with three ECO rounds, to routed DEF, GDS and views               setup +2.4 ps, hold +19.4 ps, 0 router violations
+   release build, sign-off ``deskew_lane``  whole sign-off run of the partition with the release bars                                        SIGNOFF PASS, 29 checks passed
+   release build, sign-off ``caliban_dsk``  whole sign-off run of the top with the release bars                                              SIGNOFF FAIL, 30 checks passed, the record check failed
+   release build, ``flat-timing``           both routed levels linked as one, with both levels' parasitics                                   pass at SS and FF
+   release build, ``check-models``          the top's SS and FF Liberty models against the routed top                                        pass, 12,626 arcs at each corner, 0 misses
+   release build, ``check-rules``           reserved tracks, padding and clock layers on both final DEFs, reserved tracks in both abstracts  partition 6 of 6 and top 9 of 9 passed
+   release build, ``check-scan``            scan shift through every chain of the routed netlists                                            4 of 4 and 16 of 16 chains
+   release build, ``check-reset-x``         control outputs known after reset, synthesized and stitched netlists                             pass at both levels
+   =======================================  ===============================================================================================  =======================================================
 
-The sign-off runs are the rows ``deskew_lane`` and ``caliban_dsk`` of the
-sign-off record, and the layout runs are rows of the run table. The other
-runs are the project's own checks on the databases of ``top_route_21`` and
-``lane_route_6``.
+The flow results are the final stage summaries of each level, and the own
+checks are those that the release build ran after both sign-off runs. The
+top's sign-off failed one check, the record, which compares each figure with
+the one that the sign-off record holds for the top. The top's cell area of
+9,854.0 um2 lies outside the tolerance of 186 um2 around the 9,324.7 um2
+recorded there. Every other check of both levels passed, but the top is not
+signed off on this build.
 
 2. Outline and placement
 ========================
@@ -58,18 +69,18 @@ outline goals that the sign-off limits lock.
 
 .. table:: Table 2. Outline
 
-   ============  ======================  =======================  =========================================
+   ============  ======================  =======================  =======================================
    quantity      ``deskew_lane``         ``caliban_dsk``          run
-   ============  ======================  =======================  =========================================
+   ============  ======================  =======================  =======================================
    outline goal  132.624 x 91.008 um     1,307.232 x 163.392 um   sign-off limits
-   die           132.624 x 91.008 um     1,307.232 x 163.392 um   ``lane_route_6``, ``top_route_21``
-   die area      12,069.8 um2            213,591.3 um2            sign-off ``deskew_lane``, ``caliban_dsk``
-   core          130.464 x 89.640 um     1,305.072 x 162.000 um   sign-off ``deskew_lane``, ``caliban_dsk``
-   core origin   (1.080, 0.810) um       (1.080, 0.810) um        ``lane_route_6``, ``top_route_21``
-   rows          0.27 um, site 0.054 um  0.27 um, site 0.054 um   ``lane_route_6``, ``top_route_21``
-   placed cells  9,621                   77,011 of the top's own  sign-off ``deskew_lane``, ``caliban_dsk``
-   utilization   61.5% (goal 62%)        no goal                  ``check-targets``
-   ============  ======================  =======================  =========================================
+   die           132.624 x 91.008 um     1,307.232 x 163.392 um   flow of the release build
+   die area      12,069.8 um2            213,591.3 um2            release build, sign-off of each level
+   core          130.464 x 89.640 um     1,305.072 x 162.000 um   release build, sign-off of each level
+   core origin   (1.080, 0.810) um       (1.080, 0.810) um        flow of the release build
+   rows          0.27 um, site 0.054 um  0.27 um, site 0.054 um   flow of the release build
+   placed cells  9,621                   74,959 of the top's own  release build, sign-off of each level
+   utilization   61.5% (goal 62%)        no goal                  release build, sign-off ``deskew_lane``
+   ============  ======================  =======================  =======================================
 
 The origin of the block is the south-west corner of its die, and every
 coordinate in this document is in um from it, x to the east and y to the
@@ -99,8 +110,8 @@ Table 3 gives what lies on each edge of the slot.
 
 The partitions stand in one row 5.184 um above the south edge, four on each
 side of a centre 172.8 um wide, with channels of 10.8 um between them.
-Table 4 gives the place of each partition, read from the final DEF of
-``top_route_21``.
+Table 4 gives the place of each partition, read from the final DEF of the
+flow of the release build.
 
 .. table:: Table 4. Partitions in the top
 
@@ -125,13 +136,42 @@ spans y = 96.192 to 163.392 um.
 2.4 Views
 ---------
 
-The hand-off views of both levels are the GDS, the LEF abstract, the Liberty
-model at SS, TT and FF, the netlist, the SPEF and the SDC of each mode, all
-from ``top_route_21`` and ``lane_route_6``. The top's abstract keeps the
-drawn shapes without growing them. Note that it also carries the wire-wide
-obstructions that reserve the free tracks of Section 5, 285 on M6 and 5,107
-on M7. They kept the block's own router off those tracks, and the chip's
-flow must remove them before chip nets can use the tracks.
+The hand-off views of each level are the GDS, the LEF abstract, the Liberty
+model at SS, TT and FF, the routed netlist, the SPEF, the SDC of each mode
+and the rule report of the final DEF, all from the release build. The kit
+has one set of extraction rules, so the one SPEF of each level serves all
+three corners. ``make handoff`` collects them for both levels in one folder
+with a manifest (``manifest.toml``). The manifest lists every file with its
+kind, corners, size and SHA-256, and gives the commit of the build, whether
+its worktree was clean, the verdict line of each level's rule report, and
+each level's last sign-off verdict with whether every file that the sign-off
+read is still unchanged. A rule miss is handed off as reported. In the
+release build the manifest gives the partition's verdict as PASS (release)
+and the top's as FAIL (release), and every file that either sign-off read is
+unchanged.
+
+Both abstracts leave every reserved track of Section 5 open. The wire-wide
+markers that keep each level's own router off those tracks stand in the
+level's floorplan only and are left out of its abstract, since the chip's
+router must route there. The top's abstract covers M1 to M8 over the whole
+die, the partitions included, except for bands of 0.048 um on each side of
+the centre of every reserved M6 track of the partition row and of every
+reserved M7 track, which run from edge to edge, and a band of 0.3 um along
+the edge on M4 and M5, where the pins are. Its M9 supply pins stay as drawn.
+The partition's abstract keeps its M6 shapes and the edge band of M5 as
+drawn, and covers the rest of M5 and all of M1 to M4. The rule check reads
+each abstract and found no shape on a reserved track: 0 of the 285 reserved
+M6 tracks blocked in the partition's abstract, and 0 of 285 on M6 and 0 of
+5,107 on M7 in the top's (release build, ``check-rules``).
+
+The top's SS and FF Liberty models were compared with the routed top, timed
+with its own parasitics and the partition's model of the same corner
+(release build, ``check-models``). The check takes setup and hold at the
+member and configuration inputs and clock to output at the slice and
+configuration outputs, and passes an arc whose model value lies within 2% or
+2 ps of the layout's. Every one of the 12,626 arcs passed at each corner.
+The largest difference was 0.94 ps at SS (slice outputs) and 0.96 ps at FF
+(configuration outputs). The TT model was not checked.
 
 3. Pins
 =======
@@ -144,14 +184,14 @@ wide and reaches 0.084 um into the die, and a pin on M4 is 0.024 um high and
 reaches 0.084 um in. Pin centres lie on the routing tracks of their layer,
 which start at 0.012 um with a pitch of 0.048 um on both M4 and M5. Table 5
 gives the pin map by edge, read from the PINS section of the final DEF of
-``top_route_21``. X_m is the origin of partition m (Table 4), and each
-member pin lies straight under the partition pin that it feeds.
+the flow of the release build. X_m is the origin of partition m (Table 4),
+and each member pin lies straight under the partition pin that it feeds.
 
 .. table:: Table 5. Pin map
 
-   =========================================  =====  =====  ==========================  ========  ==============================
+   =========================================  =====  =====  ==========================  ========  ==========================
    pins                                       edge   layer  centre (um)                 pitch     order
-   =========================================  =====  =====  ==========================  ========  ==============================
+   =========================================  =====  =====  ==========================  ========  ==========================
    ``member_data[256m+b]``, b = 0 to 127      south  M5     x = X_m + 19.932 + 0.192 b  0.192 um  bit order, west to east
    ``member_valid[m]``                        south  M5     x = X_m + 44.508            0.192 um  after bit 127 of member m
    ``member_frame_start[m]``                  south  M5     x = X_m + 44.700
@@ -165,7 +205,7 @@ member pin lies straight under the partition pin that it feeds.
    ``slice_marker``                           north  M5     x = 701.436
    ``slice_enable[j]``, j = 0 to 15           north  M5     x = 701.484 + 0.048 j       0.048 um  bit order, west to east
    west pin k, k = 0 to 103                   west   M4     y = 7.932 + 1.44 k          1.44 um   Table 6, south to north
-   =========================================  =====  =====  ==========================  ========  ==============================
+   =========================================  =====  =====  ==========================  ========  ==========================
 
 Member m's 259 pins take every fourth M5 track under its partition, in two
 groups of 128 bits with the flags after the low group. The slice pins take
@@ -192,7 +232,7 @@ the 104 west pins.
 ---------------
 
 The supply pins are the block's M9 straps. Table 7 gives them from the final
-DEF of ``top_route_21``.
+DEF of the flow of the release build.
 
 .. table:: Table 7. Supply pins
 
@@ -208,25 +248,25 @@ DEF of ``top_route_21``.
 
 The sign-off timed every input as driven by a ``BUFx2_ASAP7_75t_L`` and
 every output into 3.0 fF. Table 8 gives the capacitance of the inputs, read
-from the SS Liberty model of the hand-off views of ``top_route_21``. The
+from the SS Liberty model of the hand-off views of the release build. The
 output drive is given by the same models.
 
 .. table:: Table 8. Input pin capacitance at SS
 
-   ===========================================================  ================  ================
+   ===========================================================  ================  ===================================
    pins                                                         capacitance       run
-   ===========================================================  ================  ================
-   ``member_data``                                              0.61 to 1.17 fF   ``top_route_21``
-   ``member_valid``, ``member_frame_start``, ``member_marker``  0.66 to 0.99 fF   ``top_route_21``
-   ``clk``                                                      1.32 fF           ``top_route_21``
-   ``rst_n``                                                    0.64 fF           ``top_route_21``
-   ``cfg_clk``                                                  3.74 fF           ``top_route_21``
-   ``cfg_rst_n``                                                0.73 fF           ``top_route_21``
-   ``cfg_in_data``                                              0.63 to 14.00 fF  ``top_route_21``
-   ``cfg_in_start``, ``cfg_in_valid``                           5.85 and 6.37 fF  ``top_route_21``
-   ``scan_en``, ``test_mode``                                   4.37 and 3.79 fF  ``top_route_21``
-   ``scan_in``                                                  0.71 to 0.74 fF   ``top_route_21``
-   ===========================================================  ================  ================
+   ===========================================================  ================  ===================================
+   ``member_data``                                              0.60 to 1.09 fF   hand-off views of the release build
+   ``member_valid``, ``member_frame_start``, ``member_marker``  0.63 to 0.96 fF   hand-off views of the release build
+   ``clk``                                                      1.32 fF           hand-off views of the release build
+   ``rst_n``                                                    0.73 fF           hand-off views of the release build
+   ``cfg_clk``                                                  4.65 fF           hand-off views of the release build
+   ``cfg_rst_n``                                                0.82 fF           hand-off views of the release build
+   ``cfg_in_data``                                              0.70 to 10.96 fF  hand-off views of the release build
+   ``cfg_in_start``, ``cfg_in_valid``                           1.91 and 2.50 fF  hand-off views of the release build
+   ``scan_en``, ``test_mode``                                   1.08 and 6.45 fF  hand-off views of the release build
+   ``scan_in``                                                  0.72 to 0.75 fF   hand-off views of the release build
+   ===========================================================  ================  ===================================
 
 4. Supply
 =========
@@ -236,8 +276,8 @@ output drive is given by the same models.
 
 The block is fed from bumps on its M9 mesh, and each partition is fed at its
 M6 supply pins, where the top's M7 straps cross them. Table 9 gives the
-grids of both levels, from their grid scripts and the final DEFs of
-``top_route_21`` and ``lane_route_6``. One-track straps are 0.032 um wide,
+grids of both levels, from their grid scripts and the final DEFs of the
+flow of the release build. One-track straps are 0.032 um wide,
 and track numbers count from track 0 of each level's own grid.
 
 .. table:: Table 9. Power grid
@@ -269,17 +309,17 @@ are summarized in Table 10.
 
 .. table:: Table 10. Feed points of the IR-drop analysis
 
-   =========================  ==================  ==================  =================================
+   =========================  ==================  ==================  ==============================================
    quantity                   VDD                 VSS                 run
-   =========================  ==================  ==================  =================================
-   bump size                  16 um               16 um               power sources of ``top_route_21``
-   bump grid                  50.4 um             50.4 um             power sources of ``top_route_21``
-   first bump centre          (25.2, 25.2) um     (50.4, 50.4) um     power sources of ``top_route_21``
-   bumps over the die         78 (26 by 3)        75 (25 by 3)        power sources of ``top_route_21``
-   feed points on M9          390                 375                 sign-off ``caliban_dsk``
-   supply at the feed points  0.70 V, ideal       0 V, ideal          sign-off ``caliban_dsk``
-   partition feed             816 M6 pins, ideal  816 M6 pins, ideal  sign-off ``deskew_lane``
-   =========================  ==================  ==================  =================================
+   =========================  ==================  ==================  ==============================================
+   bump size                  16 um               16 um               power sources of the flow of the release build
+   bump grid                  50.4 um             50.4 um             power sources of the flow of the release build
+   first bump centre          (25.2, 25.2) um     (50.4, 50.4) um     power sources of the flow of the release build
+   bumps over the die         78 (26 by 3)        75 (25 by 3)        power sources of the flow of the release build
+   feed points on M9          390                 375                 release build, sign-off ``caliban_dsk``
+   supply at the feed points  0.70 V, ideal       0 V, ideal          release build, sign-off ``caliban_dsk``
+   partition feed             816 M6 pins, ideal  816 M6 pins, ideal  release build, sign-off ``deskew_lane``
+   =========================  ==================  ==================  ==============================================
 
 The analysis assumes bumps at exactly these places. A chip bump map that
 places them elsewhere over the slot is not covered by the figures of
@@ -295,14 +335,14 @@ of the two levels add. Table 11 gives the measured drops.
 
 .. table:: Table 11. Static IR drop
 
-   ============  ======  ===============  ===============  =========================================================================================================================  =========================
+   ============  ======  ===============  ===============  =========================================================================================================================  =======================================
    level         budget  VDD              VSS              worst place (um)                                                                                                           run
-   ============  ======  ===============  ===============  =========================================================================================================================  =========================
-   partition     1%      0.90% (6.29 mV)  0.88% (6.13 mV)  VDD at SRAM ``u_bank_even_low`` (9.440, 45.456), VSS at SRAM ``u_bank_odd_high`` (123.184, 45.456), partition coordinates  sign-off ``deskew_lane``
-   top           2%      1.69% (11.8 mV)  1.85% (12.9 mV)  VDD at (642.924, 162.000) over the centre, VSS at (101.655, 2.430) in the south strip                                      sign-off ``caliban_dsk``
-   both levels   3%      2.59%            2.73%                                                                                                                                       sum of the two rows above
+   ============  ======  ===============  ===============  =========================================================================================================================  =======================================
+   partition     1%      0.90% (6.29 mV)  0.88% (6.13 mV)  VDD at SRAM ``u_bank_even_low`` (9.440, 45.456), VSS at SRAM ``u_bank_odd_high`` (123.184, 45.456), partition coordinates  release build, sign-off ``deskew_lane``
+   top           2%      1.43% (9.99 mV)  1.92% (13.4 mV)  VDD at (646.569, 162.540) over the centre, VSS at (101.655, 1.890) in the south strip                                      release build, sign-off ``caliban_dsk``
+   both levels   3%      2.33%            2.79%                                                                                                                                       sum of the two rows above
    dynamic drop          not measured     not measured
-   ============  ======  ===============  ===============  =========================================================================================================================  =========================
+   ============  ======  ===============  ===============  =========================================================================================================================  =======================================
 
 4.4 Power
 ---------
@@ -314,20 +354,20 @@ members at 15 words in 16 cycles, ``clk`` at 0.709 ns and ``cfg_clk`` at
 
 .. table:: Table 12. Power at the workload
 
-   ===========================  ===========================================================  ========================
+   ===========================  ===========================================================  =======================================
    figure                       value                                                        run
-   ===========================  ===========================================================  ========================
-   block, total at TT           364.3 mW                                                     sign-off ``caliban_dsk``
-   eight partitions             303.9 mW (8 x 37.98 mW)                                      sign-off ``deskew_lane``
-   top's own cells              60.4 mW (clock 7.5, sequential 15.9, combinational 37.0 mW)  sign-off ``caliban_dsk``
-   one partition                37.98 mW                                                     sign-off ``deskew_lane``
-   four SRAMs of one partition  29.99 mW                                                     sign-off ``deskew_lane``
-   leakage, top's own cells     0.09 mW                                                      sign-off ``caliban_dsk``
-   leakage, one partition       0.53 mW                                                      sign-off ``deskew_lane``
-   workload energy              2,216.4 nJ in 6,084.12 ns                                    sign-off ``caliban_dsk``
+   ===========================  ===========================================================  =======================================
+   block, total at TT           367.9 mW                                                     release build, sign-off ``caliban_dsk``
+   eight partitions             303.9 mW (8 x 37.98 mW)                                      release build, sign-off ``deskew_lane``
+   top's own cells              64.1 mW (clock 7.5, sequential 16.1, combinational 40.5 mW)  release build, sign-off ``caliban_dsk``
+   one partition                37.98 mW                                                     release build, sign-off ``deskew_lane``
+   four SRAMs of one partition  29.99 mW                                                     release build, sign-off ``deskew_lane``
+   leakage, top's own cells     0.11 mW                                                      release build, sign-off ``caliban_dsk``
+   leakage, one partition       0.53 mW                                                      release build, sign-off ``deskew_lane``
+   workload energy              2,238.4 nJ in 6,084.12 ns                                    release build, sign-off ``caliban_dsk``
    power at SS and FF           not measured
    peak supply current          not measured
-   ===========================  ===========================================================  ========================
+   ===========================  ===========================================================  =======================================
 
 5. Reserved tracks
 ==================
@@ -344,13 +384,13 @@ traced by the rule check.
 
 .. table:: Table 13. Reserved tracks
 
-   =====  =========  ================  ============  ========  =====  ==============================================  =================================
+   =====  =========  ================  ============  ========  =====  ==============================================  ==========================================
    layer  level      tracks            origin        pitch     count  extent                                          run
-   =====  =========  ================  ============  ========  =====  ==============================================  =================================
-   M6     partition  5n of 1,422       y = 0.016 um  0.320 um  285    x = 0 to 132.624 um                             ``lane_route_6``, ``check-rules``
-   M6     top        81 + 5n of 2,553  y = 5.200 um  0.320 um  285    y = 5.200 to 96.080 um, x = 0 to 1,307.232 um   ``top_route_21``, ``check-rules``
-   M7     top        4n of 20,426      x = 0.016 um  0.256 um  5,107  x = 0.016 to 1,307.152 um, y = 0 to 163.392 um  ``top_route_21``, ``check-rules``
-   =====  =========  ================  ============  ========  =====  ==============================================  =================================
+   =====  =========  ================  ============  ========  =====  ==============================================  ==========================================
+   M6     partition  5n of 1,422       y = 0.016 um  0.320 um  285    x = 0 to 132.624 um                             flow of the release build, ``check-rules``
+   M6     top        81 + 5n of 2,553  y = 5.200 um  0.320 um  285    y = 5.200 to 96.080 um, x = 0 to 1,307.232 um   flow of the release build, ``check-rules``
+   M7     top        4n of 20,426      x = 0.016 um  0.256 um  5,107  x = 0.016 to 1,307.152 um, y = 0 to 163.392 um  flow of the release build, ``check-rules``
+   =====  =========  ================  ============  ========  =====  ==============================================  ==========================================
 
 The M6 tracks of both levels start at 0.016 um with a pitch of 0.064 um in
 y, and the M7 tracks start at 0.016 um with a pitch of 0.064 um in x. A
@@ -365,15 +405,17 @@ carry the supply mesh and have no reserved track.
 
 The reserved tracks are for chip nets that cross the block, on M6 from west
 to east across the partition row and on M7 from south to north over the
-whole die. No block net, strap or partition shape lies on them. The rule
-check found none of the 5,107 M7 tracks blocked, traced each of the 285 M6
-tracks from the west edge to the east edge with none blocked, and found none
-of the partition's 285 tracks blocked.
+whole die. No block net, strap or partition shape lies on them. On the
+final DEFs of the flow of the release build the rule check found none of the
+5,107 M7 tracks blocked, traced each of the 285 M6 tracks from the west edge
+to the east edge with none blocked, and found none of the partition's 285
+tracks blocked. Neither hand-off abstract blocks any of them.
 
 The block was extracted and timed with these tracks empty. Chip nets on them
 add coupling to the block's wires on the neighbouring tracks, which no
-figure of this document includes. The obstructions that reserve the tracks
-stand in the hand-off abstract (Section 2.4).
+figure of this document includes. The markers that reserve the tracks
+stand in the block's own floorplans, and the hand-off abstracts leave the
+tracks open (Section 2.4).
 
 6. Clocks
 =========
@@ -389,16 +431,16 @@ parasitics and counts every register and SRAM clock pin of both levels.
 
 .. table:: Table 14. Core clock clk
 
-   ======================================================================  =================  ============  =================  ========================
+   ======================================================================  =================  ============  =================  =======================================
    figure                                                                  SS                 TT            FF                 run
-   ======================================================================  =================  ============  =================  ========================
+   ======================================================================  =================  ============  =================  =======================================
    period, functional mode                                                 709 ps             709 ps        709 ps             constraints
-   insertion delay, 29,169 clock pins of both levels                       557.4 to 665.7 ps  not measured  336.6 to 400.3 ps  ``flat-timing``
-   skew across the hierarchy (limit 120 ps)                                108.2 ps           not measured  63.7 ps            ``flat-timing``
-   mean arrival at the top's 8,457 registers, the port budgets' reference  606.6 ps           453.2 ps      365.8 ps           sign-off ``caliban_dsk``
-   port register farthest from the mean, of 2,067 (limit 35.45 ps)         17.7 ps            13.0 ps       10.7 ps            sign-off ``caliban_dsk``
-   worst clock-pin slew (limit 60 ps)                                      not measured       36.4 ps       not measured       sign-off ``caliban_dsk``
-   ======================================================================  =================  ============  =================  ========================
+   insertion delay, 29,169 clock pins of both levels                       563.4 to 664.2 ps  not measured  340.7 to 395.8 ps  release build, ``flat-timing``
+   skew across the hierarchy (limit 120 ps)                                100.7 ps           not measured  55.1 ps            release build, ``flat-timing``
+   mean arrival at the top's 8,457 registers, the port budgets' reference  597.0 ps           446.3 ps      359.8 ps           release build, sign-off ``caliban_dsk``
+   port register farthest from the mean, of 2,067 (limit 35.45 ps)         23.5 ps            17.2 ps       14.2 ps            release build, sign-off ``caliban_dsk``
+   worst clock-pin slew (limit 60 ps)                                      not measured       37.1 ps       not measured       release build, sign-off ``caliban_dsk``
+   ======================================================================  =================  ============  =================  =======================================
 
 6.2 Reference of the port budgets
 ---------------------------------
@@ -417,7 +459,7 @@ levels' trees.
 
 The budgets therefore hold as given when the chip's registers that launch
 the member inputs and capture the slice outputs see the ``clk`` edge at the
-mean arrival of Table 14, 606.6 ps after the edge at the block's pin at SS.
+mean arrival of Table 14, 597.0 ps after the edge at the block's pin at SS.
 Any skew between the two must be taken from the chip's side of the budget.
 The ring ports count in the same way from the mean arrival of ``cfg_clk``
 (Table 15). Every port register of the block stays within 5% of the period
@@ -432,14 +474,14 @@ mirror. Table 15 gives its figures.
 
 .. table:: Table 15. Configuration clock cfg_clk
 
-   ====================================================================  ============  ============  ============  ========================
+   ====================================================================  ============  ============  ============  =======================================
    figure                                                                SS            TT            FF            run
-   ====================================================================  ============  ============  ============  ========================
+   ====================================================================  ============  ============  ============  =======================================
    period, functional mode                                               2.5 ns        2.5 ns        2.5 ns        constraints
    insertion delay, every ``cfg_clk`` clock pin                          not measured  not measured  not measured
-   mean arrival at the top's 471 registers, the port budgets' reference  499.5 ps      376.4 ps      304.4 ps      sign-off ``caliban_dsk``
-   port register farthest from the mean, of 68 (limit 125 ps)            10.3 ps       7.3 ps        6.2 ps        sign-off ``caliban_dsk``
-   ====================================================================  ============  ============  ============  ========================
+   mean arrival at the top's 471 registers, the port budgets' reference  511.3 ps      386.6 ps      313.9 ps      release build, sign-off ``caliban_dsk``
+   port register farthest from the mean, of 68 (limit 125 ps)            4.5 ps        4.6 ps        4.8 ps        release build, sign-off ``caliban_dsk``
+   ====================================================================  ============  ============  ============  =======================================
 
 Only the commit, the status mirror and the core-ready level cross between
 the clocks, through two-flop synchronizers. The commit and the mirror are
@@ -476,26 +518,30 @@ shift period.
 -----------
 
 The port budgets of the specification are given in Table 17 with the worst
-slack that the top's sign-off found on the paths of each port group. Slack
-is in ps.
+slack on the paths of each port group that the top's sign-off reports give.
+The reports list the worst paths of each clock and of all outputs, so a
+group whose worst path is not among them is marked not measured. Slack is
+in ps.
 
 .. table:: Table 17. Port budgets and slack
 
-   ======================  ===========  ==========================  ============================  =======================  ========================
-   ports                   clock        delay outside (max / min)   setup slack SS / TT / FF      hold slack SS / TT / FF  run
-   ======================  ===========  ==========================  ============================  =======================  ========================
-   ``member_*``            ``clk``      input 285 / 0 ps            +24.2 / +147.3 / +209.1       +93.2 / +57.3 / +35.6    sign-off ``caliban_dsk``
-   ``slice_*``             ``clk``      output 320 / 0 ps           +103.4 / +186.0 / +230.8      +116.0 / +79.2 / +55.8   sign-off ``caliban_dsk``
-   ``cfg_in_*``            ``cfg_clk``  input 1,250 / 0 ps          +726.7 / +854.0 / +923.8      +121.8 / +92.5 / +76.3   sign-off ``caliban_dsk``
-   ``cfg_out_*``           ``cfg_clk``  output 1,250 / 0 ps         +493.4 / +692.7 / +793.2      +172.4 / +126.7 / +98.8  sign-off ``caliban_dsk``
-   ``scan_out[14:0]``      ``clk``      output 50 / 0 ps                                                                   constraints
-   ``scan_out[15]``        ``cfg_clk``  output 50 / 0 ps                                                                   constraints
-   ``rst_n``               none         709 ps, pin to first stage  +603.6 / +636.9 / +655.2                               sign-off ``caliban_dsk``
-   ``cfg_rst_n``           none         709 ps, pin to first stage  +650.6 / +672.2 / +683.3                               sign-off ``caliban_dsk``
-   every port, shift mode  both         4,000 / 0 ps                +4,504.4 at SS (``scan_in``)  +27.2 at FF (``rst_n``)  sign-off ``caliban_dsk``
-   ======================  ===========  ==========================  ============================  =======================  ========================
+   ======================  ===========  ==========================  ==============================  =======================  =======================================
+   ports                   clock        delay outside (max / min)   setup slack SS / TT / FF        hold slack SS / TT / FF  run
+   ======================  ===========  ==========================  ==============================  =======================  =======================================
+   ``member_*``            ``clk``      input 285 / 0 ps            not measured / +138.8 / +201.5  not measured             release build, sign-off ``caliban_dsk``
+   ``slice_*``             ``clk``      output 320 / 0 ps           +137.4 / +205.2 / +241.6        +99.4 / +67.0 / +48.0    release build, sign-off ``caliban_dsk``
+   ``cfg_in_*``            ``cfg_clk``  input 1,250 / 0 ps          +633.2 / +804.4 / +893.1        not measured             release build, sign-off ``caliban_dsk``
+   ``cfg_out_*``           ``cfg_clk``  output 1,250 / 0 ps         +612.3 / +783.0 / +879.5        not measured             release build, sign-off ``caliban_dsk``
+   ``scan_out[14:0]``      ``clk``      output 50 / 0 ps                                                                     constraints
+   ``scan_out[15]``        ``cfg_clk``  output 50 / 0 ps                                                                     constraints
+   ``rst_n``               none         709 ps, pin to first stage  not measured / +635.2 / +653.9                           release build, sign-off ``caliban_dsk``
+   ``cfg_rst_n``           none         709 ps, pin to first stage  +478.5 / +547.5 / +583.2                                 release build, sign-off ``caliban_dsk``
+   every port, shift mode  both         4,000 / 0 ps                +4,471.5 at SS (``scan_in``)    not measured             release build, sign-off ``caliban_dsk``
+   ======================  ===========  ==========================  ==============================  =======================  =======================================
 
-The member inputs have the smallest margin, 24.2 ps at SS. The scan outputs
+At TT and FF the member inputs have the smallest margin of any path, 138.8
+and 201.5 ps. Their slack at SS lies above the worst setup path of the top,
++5.1 ps inside the core (Table 18), and was not reported. The scan outputs
 keep a token 50 ps in functional mode, since nothing outside reads them
 there, and the scan inputs are held low.
 
@@ -512,15 +558,15 @@ and FF in functional mode. Table 18 gives the overall results.
 
 .. table:: Table 18. Overall timing
 
-   ================================  ==============  =============  ========================
+   ================================  ==============  =============  =======================================
    figure                            setup           hold           run
-   ================================  ==============  =============  ========================
-   top, all paths, both modes        +6.6 ps (SS)    +18.5 ps (FF)  sign-off ``caliban_dsk``
-   partition, all paths, both modes  +123.0 ps (SS)  +11.6 ps (FF)  sign-off ``deskew_lane``
-   both levels flat, SS              +6.2 ps         +27.8 ps       ``flat-timing``
-   both levels flat, FF              +210.8 ps       +11.6 ps       ``flat-timing``
+   ================================  ==============  =============  =======================================
+   top, all paths, both modes        +5.1 ps (SS)    +17.2 ps (FF)  release build, sign-off ``caliban_dsk``
+   partition, all paths, both modes  +123.0 ps (SS)  +11.6 ps (FF)  release build, sign-off ``deskew_lane``
+   both levels flat, SS              +2.4 ps         +26.8 ps       release build, ``flat-timing``
+   both levels flat, FF              +204.6 ps       +11.6 ps       release build, ``flat-timing``
    both levels flat, TT              not measured    not measured
-   ================================  ==============  =============  ========================
+   ================================  ==============  =============  =======================================
 
 7.3 Modes
 ---------
@@ -531,12 +577,12 @@ Table 19.
 
 .. table:: Table 19. Modes
 
-   =====  ===========  =============  ===============  ================================================  =================
+   =====  ===========  =============  ===============  ================================================  =============
    mode   ``scan_en``  ``test_mode``  ``scan_in``      clocks                                            port budgets
-   =====  ===========  =============  ===============  ================================================  =================
+   =====  ===========  =============  ===============  ================================================  =============
    func   0            0              0                ``clk`` 709 ps, ``cfg_clk`` 2.5 ns, asynchronous  Table 17
    shift  1            1              from the tester  both 10 ns (100 MHz), in phase                    4 ns each way
-   =====  ===========  =============  ===============  ================================================  =================
+   =====  ===========  =============  ===============  ================================================  =============
 
 In ``test_mode`` the synchronizers are bypassed and the SRAMs are held
 deselected, and ``scan_en`` is the test enable of every clock gate. The chip
@@ -552,10 +598,11 @@ to 14 hold top ``clk`` flops only, and chain 15 holds the ``cfg_clk`` flops,
 so that no chain crosses between the clocks. The kit's scan flop has only an
 inverting output, so a chain of odd length delivers its input inverted. The
 first stages of the seven synchronizers are plain flops and lie on no chain.
-Table 20 gives the chains, from the chain reports of ``top_route_21`` and
-``lane_route_6``. The scan shift check passed every chain of both routed
-netlists, 16 of 16 over 6,810 cycles at the top and 4 of 4 over 1,422 cycles
-in the partition.
+Table 20 gives the chains, from the placement logs of the flow of the
+release build, where the chains are stitched. The scan shift check passed
+every chain of both routed netlists, 16 of 16 over 6,810 cycles at the top
+and 4 of 4 over 1,422 cycles in the partition (release build,
+``check-scan``).
 
 .. table:: Table 20. Scan chains
 
@@ -564,14 +611,14 @@ in the partition.
    ================  ===========  =====================================  ==================  =================
    0                 ``clk``      partition 0 (2,585) and 0 top flops    2,585               yes
    1                 ``clk``      partition 1 (2,585) and 22 top flops   2,607               yes
-   2                 ``clk``      partition 2 (2,585) and 46 top flops   2,631               yes
-   3                 ``clk``      partition 3 (2,585) and 71 top flops   2,656               no
+   2                 ``clk``      partition 2 (2,585) and 45 top flops   2,630               no
+   3                 ``clk``      partition 3 (2,585) and 72 top flops   2,657               yes
    4                 ``clk``      partition 4 (2,585) and 560 top flops  3,145               yes
    5                 ``clk``      partition 5 (2,585) and 683 top flops  3,268               no
-   6                 ``clk``      partition 6 (2,585) and 717 top flops  3,302               no
+   6                 ``clk``      partition 6 (2,585) and 718 top flops  3,303               yes
    7                 ``clk``      partition 7 (2,585) and 756 top flops  3,341               yes
-   8 to 13           ``clk``      top flops                              800 each            no
-   14                ``clk``      top flops                              799                 yes
+   8 to 12           ``clk``      top flops                              800 each            no
+   13, 14            ``clk``      top flops                              799 each            yes
    15                ``cfg_clk``  top flops                              467                 yes
    partition 0 to 3  ``clk``      partition flops                        647, 647, 647, 644  yes, yes, yes, no
    ================  ===========  =====================================  ==================  =================
@@ -653,38 +700,42 @@ left out.
 
 .. table:: Table 22. Checks and what they left out
 
-   ========================================  ===========  =========================  =========================================  ===================================================================================================================================================
-   check                                     level        result                     run                                        left out
-   ========================================  ===========  =========================  =========================================  ===================================================================================================================================================
-   static timing, 2 modes, SS, TT, FF        both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  crosstalk, and separate RC rules for the slow and the fast corner
-   flat timing                               both as one  pass                       ``flat-timing``                            shift mode and the TT corner
-   slew and load                             both         pass, 13 of 13 at the top  sign-off ``deskew_lane``, ``caliban_dsk``  fanout, which neither the kit nor the constraints limit
-   static IR drop                            both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  dynamic drop, and an electromigration limit on the currents
-   power                                     both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  SS and FF, and glitch power, since the activity comes from a run without cell delays
-   DRC of the merged GDS                     both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  all windows but 446 of 2,227 at the top and 36 of 140 in the partition, rule classes that stock blocks break too, and the SRAM, which has no layout
-   LVS                                       both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  device extraction, since the kit has no LVS deck (metal is traced to the cell pins), and the inside of the partition at the top
-   antenna                                   both         not run                    sign-off ``deskew_lane``, ``caliban_dsk``  all, since the kit has no antenna rules
-   router-rule check                         both         0 violations               sign-off ``deskew_lane``, ``caliban_dsk``
-   equivalence, routed netlists against RTL  both         equivalent                 sign-off ``deskew_lane``, ``caliban_dsk``  ``scan_en`` = 1 and the scan outputs, and one compare point of the top rests on 20,000 random cycles
-   clock-domain crossings                    both         pass                       sign-off ``deskew_lane``, ``caliban_dsk``  the handshakes' behaviour, which the testbench covers, and shift mode
-   reserved tracks and padding               both         pass                       ``check-rules``
-   clock layers                              top          miss                       ``check-rules``                            35 wire shapes of 4 tree nets leave M6 and M7 more than 1 um from a pin, listed as pending
-   scan shift                                both         all chains                 ``check-scan``                             capture
-   control outputs known after reset         both         pass                       ``check-reset-x``
-   release bars of the sign-off              both         not run
-   ========================================  ===========  =========================  =========================================  ===================================================================================================================================================
+   ========================================  ===========  ======================================  =====================================  ============================================================================================================================================================
+   check                                     level        result                                  run                                    left out
+   ========================================  ===========  ======================================  =====================================  ============================================================================================================================================================
+   static timing, 2 modes, SS, TT, FF        both         pass                                    release build, sign-off of each level  crosstalk, and separate RC rules for the slow and the fast corner
+   flat timing                               both as one  pass                                    release build, ``flat-timing``         shift mode and the TT corner
+   top models against the routed top         top          12,626 arcs at SS and at FF, 0 misses   release build, ``check-models``        the TT model, and the shift mode
+   slew and load                             both         pass, 13 of 13 at the top               release build, sign-off of each level  fanout, which neither the kit nor the constraints limit
+   static IR drop                            both         pass                                    release build, sign-off of each level  dynamic drop, and an electromigration limit on the currents
+   power                                     both         pass                                    release build, sign-off of each level  SS and FF, and glitch power, since the activity comes from a run without cell delays
+   DRC of the merged GDS                     both         pass                                    release build, sign-off of each level  all windows but 446 of 2,227 at the top and 36 of 140 in the partition, rule classes that stock blocks break too, and the SRAM, which has no layout
+   LVS                                       both         pass                                    release build, sign-off of each level  device extraction, since the kit has no LVS deck (metal is traced to the cell pins), and the inside of the partition at the top
+   antenna                                   both         not run                                 release build, sign-off of each level  all, since the kit has no antenna rules
+   router-rule check                         both         0 violations                            release build, sign-off of each level
+   equivalence, routed netlists against RTL  both         equivalent                              release build, sign-off of each level  ``scan_en`` = 1 and the scan outputs, and 2 of the top's 31,269 compare points (``u_engine.multiframe_words[10]`` and ``[11]``) rest on 20,000 random cycles
+   clock-domain crossings                    both         pass                                    release build, sign-off of each level  the handshakes' behaviour, which the testbench covers, and shift mode
+   reserved tracks and padding               both         pass                                    release build, ``check-rules``
+   reserved tracks in the abstracts          both         0 blocked                               release build, ``check-rules``
+   clock layers                              both         pass                                    release build, ``check-rules``         leaf clock nets, which it reports with no limit
+   scan shift                                both         16 of 16 and 4 of 4 chains              release build, ``check-scan``          capture
+   control outputs known after reset         both         pass                                    release build, ``check-reset-x``
+   release bars of the sign-off              both         partition pass, top all but the record  release build, sign-off of each level
+   ========================================  ===========  ======================================  =====================================  ============================================================================================================================================================
 
 9.2 Estimates
 -------------
 
 The SRAM model of the kit has a typical view only, which every corner uses.
 The figures that rest on it are therefore estimates. They are the timing of
-every partition path through an SRAM at SS and FF and the partition's timing
-models at those corners, the SRAM clock pins in the insertion delay and skew
-of Table 14, and the SRAM power of 29.99 mW in each partition, which rests
-on the typical view and on the 3.5 mW per macro of the partition's sign-off
-limits. With it the power of Table 12 and both drops of Table 11 are
-estimates too.
+every partition path through an SRAM at SS and FF, in the partition's
+sign-off, in the flat timing of Table 18 and in the partition's timing
+models at those corners, and with those models the top's timing at SS and
+FF and the model check of Section 2.4. They also include the SRAM clock
+pins in the insertion delay and skew of Table 14, and the SRAM power of
+29.99 mW in each partition, which rests on the typical view and on the
+3.5 mW per macro of the partition's sign-off limits. With it the power of
+Table 12 and both drops of Table 11 are estimates too.
 
 The top's sign-off sees each partition through its abstract and its timing
 model. The port slack of Table 17 and the top's results of Table 18 rest on
