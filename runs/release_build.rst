@@ -46,7 +46,7 @@ record cannot be written in a release run, so a run of its own wrote the
 top's figures (``--record`` with the checks that give them), and the file
 was committed with them.
 
-@RERUN@
+A second release run of the top on the same build, with the record written, had not finished when this record was written.
 
 3. Own checks
 =============

@@ -11,51 +11,88 @@ partitions (`deskew_lane`, four `fakeram_256x128` SRAMs each) and a top
 
 ![caliban_dsk routed](runs/pictures/caliban_dsk_final.png)
 
-The picture shows the routed top: eight partitions in one row, the centre
-with the pointer engine and crossbar, and the north strip with the transport
-registers over them.
+The picture shows the routed top of the release build: eight partitions in
+one row, the centre with the pointer engine and crossbar, and the north
+strip with the transport registers over them.
 
 ## Status
 
-The partition and the top each passed a whole sign-off run (SIGNOFF PASS)
-on the layout scripts of commit `a99b91b`, the top with DRC of the merged
-GDS, IR drop, the router-rule check, timing, slew and load in both modes at
-every corner, LVS, equivalence, gate-level simulation, mutants and the
-levels check among its 29 checks. Those were two runs on one build, not yet
-one `make signoff` from a clean checkout. Since then the top's detailed
-route takes its non-leaf clock nets first (commit `c164931`, run
-`top_route_22`), which clears the item 7 clock-layer rule; that layout has
-not had a whole sign-off run, and its flow setup slack is +1.8 ps against
-+5.6 ps before. The design is therefore not signed off at its last commit.
-The RTL is frozen (last section). Sign-off figures below come from the runs
-on `a99b91b`, rule and flow figures from `top_route_22`; runs/runs.csv and
-the run records in runs/ give the history.
+The release build of commit `5c9702e` (one `make signoff
+SIGNOFF_OPTIONS=--release` from a clean checkout with an empty build
+folder, 98 minutes on 8 threads) gave SIGNOFF PASS for `deskew_lane` under
+the release bars, and every own check passed: item 7 rules on the final
+DEFs and on both abstracts, utilization, channels, SLVT, flat timing and
+skew across the hierarchy, scan shift, four-state reset, equivalence, flow
+results and the top's Liberty against its layout. The top's run passed 30
+of its 31 checks, DRC of the merged GDS, IR drop, LVS, timing in both modes
+at every corner, gate-level simulation and mutants among them, and failed
+one: `record`, because the committed runs/signoff.csv still held the cell
+area of an earlier layout (9,854 um2 measured against 9,324.7 recorded,
+within 2%). The top is therefore not signed off by that run.
+A run of its own then wrote the top's figures of this build into
+runs/signoff.csv (`--record`, commit `0e6c0dc`). A second release run of the
+top on the same build, with that record, had not finished when this was
+written, so the top stays not signed off here.
+Figures below are from the release build; runs/release_build.rst records
+it, and runs/runs.csv and the run records in runs/ give the history.
 
-Targets of the specification against measured results:
+Targets of the specification against the release build (commit `5c9702e`,
+one `make signoff SIGNOFF_OPTIONS=--release` from a clean checkout with an
+empty build folder, 8 threads; runs/release_build.rst):
 
-| target | limit | measured | run |
+| target | limit | measured | check |
 |---|---|---|---|
 | sustained throughput per member | >= 15 words in 16 cycles | 15.000 | sign-off bench, `+test=workload` |
 | latency, member pins to slice outputs | <= 16 cycles | 12 | same run |
-| partition sign-off, all modes and corners | SIGNOFF PASS | PASS: setup +123.0 ps, hold +11.6 ps | `signoff run signoff/deskew_lane.toml` |
-| top sign-off, all modes and corners | SIGNOFF PASS | PASS on `a99b91b`: setup +6.6 ps, hold +18.5 ps; electrical 13 of 13; not rerun on `top_route_22` (flow setup +1.8 ps, hold +20.0 ps) | `signoff run signoff/caliban_dsk.toml` |
-| flat setup and hold, both levels with parasitics | >= 0 | SS +6.2 / +27.8 ps, FF +210.8 / +11.6 ps | `make flat-timing` |
-| clock skew across the hierarchy | <= 120 ps | 108.2 ps SS, 63.7 ps FF (spread of clk latency over all register and SRAM clock pins) | `make flat-timing` |
+| partition sign-off, all modes and corners | SIGNOFF PASS | PASS (release): setup +123.0 ps, hold +11.6 ps | `signoff run signoff/deskew_lane.toml --release` |
+| top sign-off, all modes and corners | SIGNOFF PASS | 30 of 31 checks passed, `record` failed (above): setup +5.1 ps, hold +17.2 ps | `signoff run signoff/caliban_dsk.toml --release` |
+| flat setup and hold, both levels with parasitics | >= 0 | SS +2.4 / +26.8 ps, FF +204.6 / +11.6 ps | `make flat-timing` |
+| clock skew across the hierarchy | <= 120 ps | 100.7 ps SS, 55.1 ps FF (spread of clk latency over 29,169 register clock pins) | `make flat-timing` |
 | partition utilization | 62% | 61.5% routed | `make check-targets` |
 | channels between partitions | <= 12 um | 10.8 um | `make check-targets` |
 | SLVT share | <= 35% of cells | 0% at every level | `make check-targets` |
-| item 7 rules on the final DEFs | 0 violations | 0 at both levels (`top_route_22`: padding, reserved M6 traced west to east, reserved M7, clock layers) | `make check-rules` |
-| north strip wires at the widest cut | <= 70% of M4 and M6 tracks | 56% west, 52% east | top placement log |
-| static IR drop | 1% partition, 2% top | partition 0.90%; top 1.69% VDD, 1.85% VSS | sign-off `ir` |
+| item 7 rules on the final DEFs | 0 violations | 0 at both levels (partition 6 of 6 passed, top 9 of 9: padding, reserved M6 traced west to east, reserved M7, clock layers, both abstracts with every reserved track open) | `make check-rules` |
+| static IR drop | 1% partition, 2% top | partition 0.90%; top 1.43% VDD, 1.92% VSS | sign-off `ir` |
 | router violations | 0 | 0 at both levels | `make check-flow-results` |
-| DRC of the merged GDS | no class beyond a stock block's | pass at both levels (top: 446 of 2,227 windows) | sign-off `drc` |
-| router-rule check of the routed wires | no marker | pass at both levels, 0 markers | sign-off `routing` |
+| DRC of the merged GDS | no class beyond a stock block's | pass at both levels | sign-off `drc` |
+| router-rule check of the routed wires | no marker | pass at both levels | sign-off `routing` |
 | equivalence, routed netlists against RTL | proved | both levels EQUIVALENT | `make equivalence` |
 | scan shift through every chain | all chains | 4 of 4 partition, 16 of 16 top | `make check-scan` |
-| control outputs known after reset, four-state | all | pass on synthesized and routed netlists | `make check-reset-x` |
+| control outputs known after reset, four-state | all | pass on synthesized and stitched netlists of both levels | `make check-reset-x` |
 | coverage, lines and branches | >= 90% | 100% and 100% at both levels (one exclusion) | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | sign-off `mutants` |
-| cells, partition / top's own | estimates 30,000 / 37,000 | 9,621 / 76,709 routed (5,691 / 28,643 synthesized) | `make gds` |
+| top Liberty against the routed top | 2% or 2 ps | 12,626 arcs at SS and at FF, 0 misses | `make check-models` |
+| cells, partition / top's own | estimates 30,000 / 37,000 | 9,621 / 74,959 routed (5,691 / 28,679 synthesized) | `make gds` |
+
+## Release 1.0
+
+Release 1.0 is the release build of commit `5c9702e` above; its hand-off
+views and `build/handoff/manifest.toml` come from `make handoff` of that
+build. Verdicts under `--release`:
+
+| level | verdict | open |
+|---|---|---|
+| `deskew_lane` | SIGNOFF PASS | none |
+| `caliban_dsk` | SIGNOFF FAIL (30 of 31 checks passed) | `record` (cell area of an earlier layout in the committed record, since rewritten) |
+
+Open items of the release:
+
+- the top's release verdict: its one failed check was the record, which
+  now holds the release build's figures; a release run of the top against
+  it has not been completed;
+- global routing of the top ends with 1,850 tracks of overflow (M2 520,
+  M4 752, M6 553), which detailed routing clears with no violation; six
+  changes did not remove it, and the best (416 tracks) broke the top's 2%
+  share of static drop (row `route_overflow` in `signoff/pending`,
+  runs/clock_layers_and_overflow.rst);
+- six surviving mutants (partition 15, 16, 96, 97; top 7, 91), above the
+  bars, whose reasons are in tb/README.rst (simulation, not proof);
+- the repair of clock nets off their layers (runs/clock_layer_rerouting.rst)
+  cleared every net on this build, but it rests on the router finding room
+  and is not proved for every placement;
+- power and IR drop count each SRAM at the power its Liberty and the
+  sign-off configuration give, and the SRAM's timing comes from one
+  Liberty view for every corner, so those figures are estimates.
 
 ## Use
 
@@ -67,21 +104,24 @@ which runs `scripts/ci_steps.sh`: the sign-off command's lock, design,
 bench, coverage and mutant checks on both levels, the layout flow of both
 levels at full size through detailed routing and GDS, the check of router
 violations and final slack against `signoff/pending`, the floorplan, supply,
-equivalence, scan, reset and flat-timing checks with their bad inputs, and
-`signoff run --early` on both placed levels. A check whose miss is listed in
-`signoff/pending` is reported as a listed miss. The run ends with a line
-`ci: N passed, N listed misses, N failed`. On a clean clone of commit
-`7ce15ca` it took 22 minutes and ended with 21 passed, 0 listed misses and
-0 failed.
+equivalence, scan, reset, flat-timing and model checks with their bad
+inputs, the rule check's bad inputs, and `signoff run --early` on both
+placed levels. A check whose miss is listed in `signoff/pending` is reported
+as a listed miss. The run ends with a line `ci: N passed, N listed misses,
+N failed`. On a clean clone of commit `5c9702e` it took 40 minutes, beside
+the release build on the same machine, and ended with 23 passed, 0 listed
+misses and 0 failed.
 
 `make gds views handoff` builds both levels to GDS and collects the
 hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
-SDC) with the rule report in `build/handoff/`. Its `manifest.toml` lists
-every file with its size and sha256, the commit of the build and each
-level's last sign-off verdict. `make check-models` compares the top's SS
-and FF Liberty models with the routed top. `make signoff` rebuilds every level, signs off the
-partition, then the top, and runs every own check. `make model` runs the
-protocol models.
+SDC of each mode) with the item 7 rule report in `build/handoff/`. Its
+`manifest.toml` lists every file with its size and sha256, the commit of
+the build and each level's sign-off verdict. `make check-models` compares
+the top's SS and FF Liberty models with the routed top. `make signoff`
+rebuilds every level, signs off the partition and then the top, runs every
+own check and collects the hand-off; `SIGNOFF_OPTIONS=--release` applies the
+release bars. `make model` runs the protocol models. Integration notes for
+the chip team are in doc/integration.rst.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD
 and OpenSTA, KLayout, Verilator, Yosys, rumur, and the team's synthesis,
@@ -89,47 +129,19 @@ layout, simulation and equivalence tools. Which tool runs each step, and
 their versions, is in `tools/README.rst`. `build/` may be a link to a folder
 outside the checkout.
 
-## Closed and open
+## RTL
 
-Closed: specification and interface, review table, RTL at full size,
-reference model and testbench (with a run for the release at the backlog
-bound), constraints by mode, synthesis, floorplans sized from the routed
-partition and the measured north-strip wires, power grids with reserved
-tracks, partition supply pins at the top's via points and a mesh to M9,
-scan swap, stitching and port gating, clock trees with the skew across the
-hierarchy within its target, routing of both levels without violations,
-the top's timing ECO, GDS, hand-off views, partition sign-off, and at the
-top DRC, IR drop, slew and load, the router-rule check, port skew and flat
-timing.
+The RTL was frozen at commit `18122d6`. It changed once since, at commit
+`53b3872`, for a failing testbench run: an admitted member that leads the
+group by more than its store wrapped its count of unread words and was
+never dropped (runs/admission_past_store.rst, design review CR-1). The
+outlines that 62% partition utilization gives after the first routed run
+(design review DR-9), with the top sized from them, are locked as goals:
 
-Closed since the last sign-off runs: the item 7 clock-layer rule at the top
-(runs/clock_layers_and_overflow.rst).
-
-Open:
-
-- one whole `make signoff` from a clean checkout on the current layout,
-  which has not been run;
-- the clock-first route that clears the clock-layer rule on this build left
-  14 shapes on 2 `cfg_clk` nets on a rebuilt placement, so it is not yet
-  robust;
-- global routing of the top ends with 1,440 tracks of overflow (listed in
-  `signoff/pending`), which detailed routing clears;
-- six surviving mutants (four of the partition, two of the top), whose
-  reasons are in tb/README.rst;
-- the hand-off abstracts carry an obstruction on every reserved M6 and M7
-  track, which the chip's router would read as blocked;
-- release 1.0; the integration notes (doc/integration.rst) carry the figures of `top_route_21`.
-
-## RTL freeze
-
-The RTL is frozen at commit `18122d6`. The outlines that 62% partition
-utilization gives after the first routed run (design review DR-9), with the
-top sized from them:
-
-| level | width | height | die area | run |
-|---|---|---|---|---|
-| `deskew_lane` | 132.624 um | 91.008 um | 12,070 um2 | `lane_route_3` (61.3% routed) |
-| `caliban_dsk` | 1,307.232 um | 163.392 um | 213,591 um2 | `top_eco` runs of runs/runs.csv |
+| level | width | height | die area |
+|---|---|---|---|
+| `deskew_lane` | 132.624 um | 91.008 um | 12,070 um2 |
+| `caliban_dsk` | 1,307.232 um | 163.392 um | 213,591 um2 |
 
 ## Layout of the repository
 
@@ -138,9 +150,9 @@ top sized from them:
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `lane/` (partition), `top/` |
 | `tb/`, `model/` | testbench, gate-level scan and reset benches (`tb/scan`), reference model, protocol models (`model/murphi`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Tcl flow library (`lib/`) and per-level scripts |
+| `flow/` | Tcl flow library (`lib/`), per-level scripts and the abstract script |
 | `tools/` | tool commands, synthesis script, hooks and tool notes |
 | `signoff/` | sign-off configurations, locked limits, bump feed points, pending list |
-| `doc/` | specification, interface, flow notes, review table, integration notes (doc/integration.rst) |
-| `runs/` | run table, run records, pictures |
+| `doc/` | specification, interface, flow notes, review table, integration notes |
+| `runs/` | run table, sign-off figures, run records, pictures |
 | `scripts/`, `tests/cases/` | own checks and their bad inputs |
