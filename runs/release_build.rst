@@ -46,7 +46,16 @@ record cannot be written in a release run, so a run of its own wrote the
 top's figures (``--record`` with the checks that give them), and the file
 was committed with them.
 
-A second release run of the top on the same build, with the record written, had not finished when this record was written.
+A second release run of the top on the same build, at commit ``0e6c0dc``
+with the record written, passed every check in 68 minutes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS caliban_dsk: 31 passed; not applicable: frozen, antenna, faults
+
+``make handoff`` of that build at ``0e6c0dc`` then wrote a manifest with the
+verdict PASS (release) for both levels and a clean worktree.
 
 3. Own checks
 =============

@@ -28,11 +28,13 @@ of its 31 checks, DRC of the merged GDS, IR drop, LVS, timing in both modes
 at every corner, gate-level simulation and mutants among them, and failed
 one: `record`, because the committed runs/signoff.csv still held the cell
 area of an earlier layout (9,854 um2 measured against 9,324.7 recorded,
-within 2%). The top is therefore not signed off by that run.
+outside its 2% tolerance). The top was therefore not signed off by that run.
 A run of its own then wrote the top's figures of this build into
-runs/signoff.csv (`--record`, commit `0e6c0dc`). A second release run of the
-top on the same build, with that record, had not finished when this was
-written, so the top stays not signed off here.
+runs/signoff.csv (`--record`, commit `0e6c0dc`), and a second release run
+of the top on the same build at that commit gave SIGNOFF PASS (31 passed,
+68 minutes). Both levels are signed off under the release bars on the
+layout of the release build; the hand-off manifest of `make handoff` at
+`0e6c0dc` gives PASS (release) for each.
 Figures below are from the release build; runs/release_build.rst records
 it, and runs/runs.csv and the run records in runs/ give the history.
 
@@ -66,20 +68,18 @@ empty build folder, 8 threads; runs/release_build.rst):
 
 ## Release 1.0
 
-Release 1.0 is the release build of commit `5c9702e` above; its hand-off
+Release 1.0 is the release build of commit `5c9702e` above, with the
+sign-off record of commit `0e6c0dc`; its hand-off
 views and `build/handoff/manifest.toml` come from `make handoff` of that
 build. Verdicts under `--release`:
 
 | level | verdict | open |
 |---|---|---|
 | `deskew_lane` | SIGNOFF PASS | none |
-| `caliban_dsk` | SIGNOFF FAIL (30 of 31 checks passed) | `record` (cell area of an earlier layout in the committed record, since rewritten) |
+| `caliban_dsk` | SIGNOFF PASS (second run on the same build, after the record was written; the first failed `record` only) | none |
 
 Open items of the release:
 
-- the top's release verdict: its one failed check was the record, which
-  now holds the release build's figures; a release run of the top against
-  it has not been completed;
 - global routing of the top ends with 1,850 tracks of overflow (M2 520,
   M4 752, M6 553), which detailed routing clears with no violation; six
   changes did not remove it, and the best (416 tracks) broke the top's 2%
