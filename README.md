@@ -47,7 +47,7 @@ empty build folder, 8 threads; runs/release_build.rst):
 | sustained throughput per member | >= 15 words in 16 cycles | 15.000 | sign-off bench, `+test=workload` |
 | latency, member pins to slice outputs | <= 16 cycles | 12 | same run |
 | partition sign-off, all modes and corners | SIGNOFF PASS | PASS (release): setup +123.0 ps, hold +11.6 ps | `signoff run signoff/deskew_lane.toml --release` |
-| top sign-off, all modes and corners | SIGNOFF PASS | 30 of 31 checks passed, `record` failed (above): setup +5.1 ps, hold +17.2 ps | `signoff run signoff/caliban_dsk.toml --release` |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS on the second run (the first failed `record` only, above): setup +5.1 ps, hold +17.2 ps | `signoff run signoff/caliban_dsk.toml --release` |
 | flat setup and hold, both levels with parasitics | >= 0 | SS +2.4 / +26.8 ps, FF +204.6 / +11.6 ps | `make flat-timing` |
 | clock skew across the hierarchy | <= 120 ps | 100.7 ps SS, 55.1 ps FF (spread of clk latency over 29,169 register clock pins) | `make flat-timing` |
 | partition utilization | 62% | 61.5% routed | `make check-targets` |
