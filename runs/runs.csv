@@ -44,3 +44,5 @@ top_m3_straps_1,caliban_dsk,final,-31.9,,20.0,,452,0,,75172,,,M3 straps replace 
 top_m3_straps_2,caliban_dsk,final,7.0,,20.0,,416,0,,71437,,,M3 straps with 0.12 um M5 straps over them, no cuts to the rails; IR VDD 2.03% fails the 2% share (VSS 1.68%); not kept
 lane_release,deskew_lane,final,116.7,0.0,11.6,0.0,,0,1523.4,9621,61.5,,release build of 5c9702e from a clean checkout; SIGNOFF PASS under --release: setup +123.0 ps hold +11.6 ps; IR 0.90% VDD 0.88% VSS; check-rules 6 of 6
 top_release,caliban_dsk,final,2.4,0.0,19.4,0.0,1850,0,9854.0,74959,,5886,release build of 5c9702e from a clean checkout (make signoff 98 min); sign-off under --release 30 of 31 checks, record failed on the committed cell area; after the record run (0e6c0dc) SIGNOFF PASS under --release on the same build; setup +5.1 ps hold +17.2 ps; IR 1.43% VDD 1.92% VSS; flat +2.4/+26.8 ps SS; skew 100.7 ps SS 55.1 ps FF; check-rules 9 of 9
+one_build_lane,deskew_lane,final,116.7,0.0,11.6,0.0,,0,1523.4,9621,61.5,,one make signoff of fb88899 from a clean checkout (100 min with the top); SIGNOFF PASS under --release: setup +123 ps hold +12 ps (FF); IR 0.90%
+one_build_top,caliban_dsk,final,2.4,0.0,19.4,0.0,1850,0,9854.0,74959,,6000,one make signoff of fb88899 from a clean checkout (100 min both levels); SIGNOFF PASS under --release at both levels with every own check; same layout as the release build

@@ -17,26 +17,19 @@ strip with the transport registers over them.
 
 ## Status
 
-The release build of commit `5c9702e` (one `make signoff
-SIGNOFF_OPTIONS=--release` from a clean checkout with an empty build
-folder, 98 minutes on 8 threads) gave SIGNOFF PASS for `deskew_lane` under
-the release bars, and every own check passed: item 7 rules on the final
-DEFs and on both abstracts, utilization, channels, SLVT, flat timing and
-skew across the hierarchy, scan shift, four-state reset, equivalence, flow
-results and the top's Liberty against its layout. The top's run passed 30
-of its 31 checks, DRC of the merged GDS, IR drop, LVS, timing in both modes
-at every corner, gate-level simulation and mutants among them, and failed
-one: `record`, because the committed runs/signoff.csv still held the cell
-area of an earlier layout (9,854 um2 measured against 9,324.7 recorded,
-outside its 2% tolerance). The top was therefore not signed off by that run.
-A run of its own then wrote the top's figures of this build into
-runs/signoff.csv (`--record`, commit `0e6c0dc`), and a second release run
-of the top on the same build at that commit gave SIGNOFF PASS (31 passed,
-68 minutes). Both levels are signed off under the release bars on the
-layout of the release build; the hand-off manifest of `make handoff` at
-`0e6c0dc` gives PASS (release) for each.
-Figures below are from the release build; runs/release_build.rst records
-it, and runs/runs.csv and the run records in runs/ give the history.
+One `make signoff THREADS=8 SIGNOFF_OPTIONS=--release` of commit `fb88899`
+from a clean checkout with an empty build folder (100 minutes) gave SIGNOFF
+PASS under the release bars for `deskew_lane` (29 passed) and for
+`caliban_dsk` (31 passed), and every own check of that run passed: item 7
+rules on the final DEFs and on both abstracts, utilization, channels, SLVT,
+flat timing and skew across the hierarchy, scan shift, four-state reset,
+equivalence, flow results and the top's Liberty against its layout; its
+hand-off manifest gives PASS (release) for each level and a clean worktree
+(runs/one_build.rst). Its layout and figures equal those of the earlier
+release build of `5c9702e` (runs/release_build.rst), whose top needed a
+second run after the sign-off record was written. The figures below are
+from that layout; runs/runs.csv and the run records in runs/ give the
+history.
 
 Targets of the specification against the release build (commit `5c9702e`,
 one `make signoff SIGNOFF_OPTIONS=--release` from a clean checkout with an
@@ -47,7 +40,7 @@ empty build folder, 8 threads; runs/release_build.rst):
 | sustained throughput per member | >= 15 words in 16 cycles | 15.000 | sign-off bench, `+test=workload` |
 | latency, member pins to slice outputs | <= 16 cycles | 12 | same run |
 | partition sign-off, all modes and corners | SIGNOFF PASS | PASS (release): setup +123.0 ps, hold +11.6 ps | `signoff run signoff/deskew_lane.toml --release` |
-| top sign-off, all modes and corners | SIGNOFF PASS | PASS on the second run (the first failed `record` only, above): setup +5.1 ps, hold +17.2 ps | `signoff run signoff/caliban_dsk.toml --release` |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS (release) in the one build of `fb88899`: setup +5.1 ps, hold +17.2 ps | `signoff run signoff/caliban_dsk.toml --release` |
 | flat setup and hold, both levels with parasitics | >= 0 | SS +2.4 / +26.8 ps, FF +204.6 / +11.6 ps | `make flat-timing` |
 | clock skew across the hierarchy | <= 120 ps | 100.7 ps SS, 55.1 ps FF (spread of clk latency over 29,169 register clock pins) | `make flat-timing` |
 | partition utilization | 62% | 61.5% routed | `make check-targets` |
