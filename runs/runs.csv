@@ -46,3 +46,4 @@ lane_release,deskew_lane,final,116.7,0.0,11.6,0.0,,0,1523.4,9621,61.5,,release b
 top_release,caliban_dsk,final,2.4,0.0,19.4,0.0,1850,0,9854.0,74959,,5886,release build of 5c9702e from a clean checkout (make signoff 98 min); sign-off under --release 30 of 31 checks, record failed on the committed cell area; after the record run (0e6c0dc) SIGNOFF PASS under --release on the same build; setup +5.1 ps hold +17.2 ps; IR 1.43% VDD 1.92% VSS; flat +2.4/+26.8 ps SS; skew 100.7 ps SS 55.1 ps FF; check-rules 9 of 9
 one_build_lane,deskew_lane,final,116.7,0.0,11.6,0.0,,0,1523.4,9621,61.5,,one make signoff of fb88899 from a clean checkout (100 min with the top); SIGNOFF PASS under --release: setup +123 ps hold +12 ps (FF); IR 0.90%
 one_build_top,caliban_dsk,final,2.4,0.0,19.4,0.0,1850,0,9854.0,74959,,6000,one make signoff of fb88899 from a clean checkout (100 min both levels); SIGNOFF PASS under --release at both levels with every own check; same layout as the release build
+top_overflow_candidate,caliban_dsk,final,5.0,0.0,20.0,0.0,190,0,9851.2,73448,,,candidate flow: M3 straps (2.7 um pairs in the centre) with M5 over them, word registers over the partition pins, density 0.45; first GR 209 tracks; sign-off setup -0.6 ps SS (clock gate enable) and flat clock spread 128.1 ps SS; IR VDD 1.44% VSS 1.29%; not in the flow

@@ -74,10 +74,15 @@ build. Verdicts under `--release`:
 Open items of the release:
 
 - global routing of the top ends with 1,850 tracks of overflow (M2 520,
-  M4 752, M6 553), which detailed routing clears with no violation; six
-  changes did not remove it, and the best (416 tracks) broke the top's 2%
-  share of static drop (row `route_overflow` in `signoff/pending`,
-  runs/clock_layers_and_overflow.rst);
+  M4 752, M6 553), and detailed routing starts from 1,517 tracks, which it
+  clears with no violation. The causes are the M4 pads of the M5 straps'
+  via stacks and transport stages piled against placement regions. A
+  candidate flow (M3 straps, word registers over the partition pins,
+  density 0.45; runs/patches/top_overflow_candidate.diff) starts detailed
+  routing from 190 tracks, but its sign-off misses setup at SS by 0.6 ps and
+  its clock spread across the hierarchy is 128.1 ps at SS against 120, so
+  it is not in the flow (row `route_overflow` in `signoff/pending`,
+  runs/global_route_overflow.rst);
 - six surviving mutants (partition 15, 16, 96, 97; top 7, 91), above the
   bars, whose reasons are in tb/README.rst (simulation, not proof);
 - the repair of clock nets off their layers (runs/clock_layer_rerouting.rst)
