@@ -188,7 +188,7 @@ timing at FF passed (setup +206.1 ps, hold +10.1 ps, spread 69.4 ps), and
 the item 7 rules, utilization, channels and SLVT shares passed on the
 candidate's final DEFs.
 
-Two attempts at the clock spread did not close it:
+Three attempts at the clock spread did not close it:
 
 - Tree stage: every gate whose registers are clocked later than the latest
   register without a gate (0 ps instead of 10) gets a buffer of its own
@@ -199,6 +199,11 @@ Two attempts at the clock spread did not close it:
   (partition 1's command gate at 705.2 ps and partition 3's word gate at
   689.3 ps, against 678.6 ps for the latest register without a gate); the
   flow ended at -10.8 ps of setup and -15.2 ps of hold with 79,853 cells.
+- ECO stage, with the moved gates routed and extracted before the three
+  repair rounds, and a setup margin of 10 ps instead of 5 for the clock
+  gate's enable: one gate moved; the first round then read -19.4 ps of setup
+  and -21.3 ps of hold, and the flow ended at -11.9 ps of setup and -10.6
+  ps of hold with 79,905 cells.
 
 The candidate is therefore not in the flow, and the signed-off layout stays
 the release layout with its 1,517 tracks of overflow where detailed routing
