@@ -59,6 +59,13 @@ recorded there. Every other check of both levels passed. After a run of
 its own wrote the build's figures into the record (commit ``0e6c0dc``), a
 second release run of the top on the same build gave SIGNOFF PASS.
 
+One ``make signoff`` of commit ``fb88899``, from a clean checkout with an
+empty build folder and the release bars applied, then built the same
+layout again, at the same pinned thread count, and gave SIGNOFF PASS for
+both levels in that one run, with every own check passing and every
+figure equal to the release build's (runs/one_build.rst). The figures below
+therefore hold for both builds.
+
 2. Outline and placement
 ========================
 

@@ -31,9 +31,10 @@ second run after the sign-off record was written. The figures below are
 from that layout; runs/runs.csv and the run records in runs/ give the
 history.
 
-Targets of the specification against the release build (commit `5c9702e`,
-one `make signoff SIGNOFF_OPTIONS=--release` from a clean checkout with an
-empty build folder, 8 threads; runs/release_build.rst):
+Targets of the specification against the one build of commit `fb88899`
+(one `make signoff SIGNOFF_OPTIONS=--release` from a clean checkout with an
+empty build folder, 8 threads; runs/one_build.rst), whose figures equal
+those of the release build of `5c9702e` (runs/release_build.rst):
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -61,15 +62,18 @@ empty build folder, 8 threads; runs/release_build.rst):
 
 ## Release 1.0
 
-Release 1.0 is the release build of commit `5c9702e` above, with the
-sign-off record of commit `0e6c0dc`; its hand-off
-views and `build/handoff/manifest.toml` come from `make handoff` of that
-build. Verdicts under `--release`:
+Release 1.0 is the one build of commit `fb88899`: one `make signoff
+THREADS=8 SIGNOFF_OPTIONS=--release` from a clean checkout with an empty
+build folder, which built, signed off and collected the hand-off views of
+both levels; its `build/handoff/manifest.toml` names that commit, a clean
+worktree and PASS (release) for each level (runs/one_build.rst). Its layout
+and figures equal those of the earlier release build of `5c9702e`
+(runs/release_build.rst). Verdicts under `--release`:
 
 | level | verdict | open |
 |---|---|---|
-| `deskew_lane` | SIGNOFF PASS | none |
-| `caliban_dsk` | SIGNOFF PASS (second run on the same build, after the record was written; the first failed `record` only) | none |
+| `deskew_lane` | SIGNOFF PASS (29 passed) | none |
+| `caliban_dsk` | SIGNOFF PASS (31 passed) | none |
 
 Open items of the release:
 
