@@ -110,9 +110,9 @@ equivalence, scan, reset, flat-timing and model checks with their bad
 inputs, the rule check's bad inputs, and `signoff run --early` on both
 placed levels. A check whose miss is listed in `signoff/pending` is reported
 as a listed miss. The run ends with a line `ci: N passed, N listed misses,
-N failed`. On a clean clone of commit `5c9702e` it took 40 minutes, beside
-the release build on the same machine, and ended with 23 passed, 0 listed
-misses and 0 failed.
+N failed`. On a clean clone of commit `027d3f8` with an empty home folder
+it took 39 minutes on the shared machine and ended with 23 passed, 0 listed
+misses and 0 failed; later commits change only documents.
 
 `make gds views handoff` builds both levels to GDS and collects the
 hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
