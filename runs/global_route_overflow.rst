@@ -181,12 +181,20 @@ ps), the latest the eight registers behind the clock gate of partition 1's
 first command stage (705.5 ps), whose gate hangs three leaf buffers deep
 (clkbuf_leaf_13, 20 and 39); the next latest are partition 3's word
 registers at 689.8 ps. The flow's own setup figure at the end (+5.0 ps) does
-not time the clock gate's enable as sign-off does. In the checks that ran
-before these, placement, grid, macros, equivalence, crossings, electrical,
-corners, parasitics, LVS, power, the bench and coverage passed; the flat
-timing at FF passed (setup +206.1 ps, hold +10.1 ps, spread 69.4 ps), and
-the item 7 rules, utilization, channels and SLVT shares passed on the
-candidate's final DEFs.
+not time the clock gate's enable as sign-off does. The top's run ended
+with
+
+.. code-block:: text
+
+   SIGNOFF FAIL caliban_dsk (not signed off): 28 passed; failed: slack, levels; not applicable: frozen, antenna, faults, record
+
+where ``levels`` failed because the partition, which the candidate leaves
+unchanged, had no sign-off run of its own in that build. DRC, routing, IR
+(VDD 1.44%, VSS 1.29%), power, LVS, clocks, gate-level simulation, mutants
+and the rest passed. The flat timing at FF passed (setup +206.1 ps, hold
++10.1 ps, spread 69.4 ps), and the item 7 rules, utilization, channels and
+SLVT shares passed on the candidate's final DEFs; the checks after flat
+timing (scan, reset, equivalence, models) were not run on it.
 
 Three attempts at the clock spread did not close it:
 
