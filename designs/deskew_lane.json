@@ -59,7 +59,7 @@
       "+test=errors",
       "+test=reset",
       "+test=reset_commit",
-      "+test=markers"
+      "+test=markers,release_lead"
     ]
   },
   "spec": "doc/specification.rst",
