@@ -11,13 +11,11 @@ load_stage scan
 connect_supplies
 
 # ----------------------------------------------------------------------------
-# Top cells: rails and M5 straps
+# Top cells: rails
 # ----------------------------------------------------------------------------
 
 define_pdn_grid -name core -voltage_domains CORE
 add_rails core
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_connect -grid core -layers {M2 M5}
 
 pdngen
 clear_blocks {M1 M2 M3 M4 M5} 0.5
@@ -54,6 +52,44 @@ foreach box $lane_boxes {
 lappend open_boxes [list $west $lane_y1 $core_x2 $lane_y2]
 
 # ----------------------------------------------------------------------------
+# M3 straps outside the partitions
+# ----------------------------------------------------------------------------
+
+# The rails join the M6 straps through M3 straps, so that the V3 and V4 cuts
+# stand only under the M6 straps. M5 straps with a V2 to V4 stack at every
+# rail cut the M4 tracks of each strap column by about a third, and the
+# top's horizontal buses overflowed there in global routing. VSS and VDD
+# stand 6 tracks apart, a pair every 150 tracks (5.4 um). The straps run the
+# core's height between the partitions, so that they meet the rails in the
+# clearance beside each partition's corners, and the pairs of each box are
+# centred in it, so that the narrow gaps get one. The centre, where the
+# crossbar and the slice output stage stand at about twice the cell density
+# of the strips, takes a pair every 75 tracks (2.7 um): with 5.4 um there,
+# its north rows dropped 2.01 to 2.04% on VDD, over the top's 2%.
+proc draw_m3_straps {box {period 150}} {
+    lassign [track_pattern M3 x] offset pitch
+    lassign $box x1 y1 x2 y2
+    set margin 0.3
+    set spacing [expr {$period * $pitch}]
+    set pairs [expr {int(($x2 - $x1 - 2 * $margin - 6 * $pitch) / $spacing) + 1}]
+    if {$pairs < 1} { error "pdn: no M3 strap pair fits in $box" }
+    set span [expr {($pairs - 1) * $spacing + 6 * $pitch}]
+    set first [expr {round(($x1 + ($x2 - $x1 - $span) / 2 - $offset) / $pitch)}]
+    draw_straps M3 {{VSS 0} {VDD 6}} $first $period $box M2 VIA23
+}
+
+set west $core_x1
+set centre_west [lindex [lindex $lane_boxes 3] 2]
+foreach box $lane_boxes {
+    lassign $box lane_x1 lane_y1 lane_x2 lane_y2
+    draw_m3_straps [list $west $core_y1 [expr {$lane_x1 - $clearance}] $core_y2] [expr {$west > $centre_west ? 75 : 150}]
+    draw_m3_straps [list [expr {$lane_x1 - $clearance}] [expr {$lane_y2 + $clearance}] [expr {$lane_x2 + $clearance}] $core_y2]
+    draw_m3_straps [list [expr {$lane_x1 - $clearance}] $core_y1 [expr {$lane_x2 + $clearance}] [expr {$lane_y1 - $clearance}]]
+    set west [expr {$lane_x2 + $clearance}]
+}
+draw_m3_straps [list $west $core_y1 $core_x2 $core_y2]
+
+# ----------------------------------------------------------------------------
 # M6 straps outside the partitions
 # ----------------------------------------------------------------------------
 
@@ -62,8 +98,37 @@ lappend open_boxes [list $west $lane_y1 $core_x2 $lane_y2]
 # 5n+5, one pair in every 40 tracks (2.56 um).
 set m6_reserved [expr {round($lane_y1 / 0.064) % 5}]
 foreach box $open_boxes {
-    draw_straps M6 {{VSS 1} {VDD 4}} $m6_reserved 40 $box M5 VIA56
+    draw_straps M6 {{VSS 1} {VDD 4}} $m6_reserved 40 $box M3 {VIA34 VIA45 VIA56}
 }
+
+# ----------------------------------------------------------------------------
+# M5 straps over the M3 straps
+# ----------------------------------------------------------------------------
+
+# Straps of 0.12 um over each M3 strap join the via stacks under the M6
+# straps and carry the current along the strips. With M3 straps alone, the
+# north rows of the centre dropped 2.56% on VDD, farthest from the bumps.
+set m3 [[ord::get_db_tech] findLayer M3]
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_half [expr {[dbu 0.12] / 2}]
+set m5_straps 0
+foreach net_name {VSS VDD} {
+    set net [$design findNet $net_name]
+    set m3_shapes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m3} { lappend m3_shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $m3_shapes {
+        lassign $shape x1 y1 x2 y2
+        set centre [expr {($x1 + $x2) / 2}]
+        odb::dbSBox_create $swire $m5 [expr {$centre - $m5_half}] $y1 [expr {$centre + $m5_half}] $y2 STRIPE
+        incr m5_straps
+    }
+}
+puts "straps: $m5_straps on M5 over the M3 straps"
 
 # ----------------------------------------------------------------------------
 # M7 straps between reserved tracks

@@ -34,16 +34,18 @@ proc track_centre {layer track} {
 # via onto every shape of the same net on the layer below that it crosses:
 # the net's own straps and the supply pins of blocks. phases is a list of
 # {net track_offset}; a set repeats every period tracks from track first,
-# inside the box (um). width 0 takes the layer's minimum width. cuts lists
-# the via cuts at each crossing, as offsets in um across the strap, or as
-# pairs {across along}. With pins set, the straps
-# become the design's supply pins.
+# inside the box (um). width 0 takes the layer's minimum width. via names
+# one via, or a stack of vias from the layer below upwards, which then get
+# pads of minimum area on the layers between. cuts lists the via cuts at
+# each crossing, as offsets in um across the strap, or as pairs {across
+# along}. With pins set, the straps become the design's supply pins.
 proc draw_straps {layer phases first period box below via {width 0} {cuts {0}} {pins 0}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set tech_layer [$tech findLayer $layer]
     set below_layer [$tech findLayer $below]
-    set tech_via [$tech findVia $via]
+    set tech_vias [lmap name $via {$tech findVia $name}]
+    set pads [stack_pads $tech_vias]
     set horizontal [expr {[$tech_layer getDirection] eq "HORIZONTAL"}]
     set grid [$block findTrackGrid $tech_layer]
     set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
@@ -107,12 +109,54 @@ proc draw_straps {layer phases first period box below via {width 0} {cuts {0}} {
             }
             incr straps
             foreach point $points {
-                odb::dbSBox_create $swire $tech_via {*}$point STRIPE
-                incr vias
+                lassign $point x y
+                foreach tech_via $tech_vias {
+                    odb::dbSBox_create $swire $tech_via $x $y STRIPE
+                    incr vias
+                }
+                foreach pad $pads {
+                    lassign $pad pad_layer x1 y1 x2 y2
+                    odb::dbSBox_create $swire $pad_layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] STRIPE
+                }
             }
         }
     }
     puts "straps: $straps on $layer with $vias vias to $below, $skipped left out with nothing below"
+}
+
+# Pads where two vias of a stack meet, relative to the via centre (dbu): the
+# two enclosures joined, lengthened along the layer's direction to its
+# minimum area (getArea gives it in dbu squared).
+proc stack_pads {tech_vias} {
+    set pads {}
+    foreach lower [lrange $tech_vias 0 end-1] upper [lrange $tech_vias 1 end] {
+        set layer [$lower getTopLayer]
+        set x1 0
+        set y1 0
+        set x2 0
+        set y2 0
+        foreach tech_via [list $lower $upper] {
+            foreach box [$tech_via getBoxes] {
+                if {[$box getTechLayer] ne $layer} continue
+                set x1 [expr {min($x1, [$box xMin])}]
+                set y1 [expr {min($y1, [$box yMin])}]
+                set x2 [expr {max($x2, [$box xMax])}]
+                set y2 [expr {max($y2, [$box yMax])}]
+            }
+        }
+        set least [$layer getArea]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set half [expr {int(ceil(double($least) / ($y2 - $y1) / 2))}]
+            set x1 [expr {min($x1, -$half)}]
+            set x2 [expr {max($x2, $half)}]
+        } else {
+            set half [expr {int(ceil(double($least) / ($x2 - $x1) / 2))}]
+            set y1 [expr {min($y1, -$half)}]
+            set y2 [expr {max($y2, $half)}]
+        }
+        lappend pads [list $layer $x1 $y1 $x2 $y2]
+    }
+    return $pads
 }
 
 # Boxes {x1 y1 x2 y2} in dbu of a net on a layer: its special wires and the
