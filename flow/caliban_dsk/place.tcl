@@ -48,6 +48,114 @@ foreach lane $lanes {
 }
 
 # ----------------------------------------------------------------------------
+# Word registers over the partition pins
+# ----------------------------------------------------------------------------
+
+# Each bit of the first word stage stands in the rows right over the
+# partition pin that drives it, at the nearest free place in a few rows.
+# Left to the placer, the stage of the partitions nearest the centre piled
+# up at the end of its placement region nearest the centre, against the
+# middle stage of the next partition out, where the whole bus and the buses
+# passing over it met in a few microns and global routing overflowed.
+proc align_word_registers {lane levels} {
+    set block [ord::get_db_block]
+    set lane_box [$lane getBBox]
+    set site_width [dbu 0.054]
+    set margin $site_width
+
+    # The first row levels over the partition, each with its row segments
+    set level_rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < [$lane_box yMax] || [$box xMax] < [$lane_box xMin] || [$box xMin] > [$lane_box xMax]} continue
+        dict lappend level_rows [$box yMin] $row
+    }
+    set heights [lrange [lsort -integer [dict keys $level_rows]] 0 [expr {$levels - 1}]]
+    if {[llength $heights] < $levels} { error "place: fewer than $levels rows over [$lane getName]" }
+
+    # Cells already in those rows (taps), as x intervals per level
+    set taken [dict create]
+    foreach y $heights { dict set taken $y {} }
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach y $heights {
+            if {[$box yMin] <= $y && [$box yMax] > $y} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+        }
+    }
+
+    # Bits in the order of their pins from west to east; each takes the
+    # nearest free place over its pin in any of the rows.
+    set bits [llength [lsearch -all [lmap term [[$lane getMaster] getMTerms] {$term getName}] {out_data*}]]
+    set order {}
+    for {set bit 0} {$bit < $bits} {incr bit} {
+        set pin [$lane findITerm "out_data\[$bit\]"]
+        set pin_box [$pin getBBox]
+        lappend order [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $bit $pin]
+    }
+    set placed 0
+    set moved 0
+    set flops_placed {}
+    foreach entry [lsort -integer -index 0 $order] {
+        lassign $entry centre bit pin
+        set flops {}
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                lappend flops [$iterm getInst]
+            }
+        }
+        if {[llength $flops] != 1} { error "place: [$lane getName]/out_data\[$bit\] drives [llength $flops] scan flops" }
+        set flop [lindex $flops 0]
+        set width [[$flop getMaster] getWidth]
+        set found 0
+        for {set step 0} {$step <= 40 && !$found} {incr step} {
+            foreach sign {1 -1} {
+                if {$found || ($step == 0 && $sign < 0)} continue
+                foreach y $heights {
+                    set segment [lindex [dict get $level_rows $y] 0]
+                    set origin [lindex [$segment getOrigin] 0]
+                    set want [expr {$centre - $width / 2}]
+                    set x [expr {$origin + (round(double($want - $origin) / $site_width) + $sign * $step) * $site_width}]
+                    set row ""
+                    foreach segment [dict get $level_rows $y] {
+                        set box [$segment getBBox]
+                        if {$x >= [$box xMin] && $x + $width <= [$box xMax]} { set row $segment }
+                    }
+                    if {$row eq ""} continue
+                    set fits 1
+                    foreach span [dict get $taken $y] {
+                        if {$x < [lindex $span 1] + $margin && $x + $width + $margin > [lindex $span 0]} { set fits 0; break }
+                    }
+                    if {$fits} { set found 1; break }
+                }
+            }
+        }
+        if {!$found} { error "place: no room for [$flop getName] over [$lane getName]" }
+        if {$step > 1} { incr moved }
+        $flop setOrient [$row getOrient]
+        $flop setLocation $x $y
+        $flop setPlacementStatus PLACED
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        incr placed
+        lappend flops_placed $flop
+    }
+    # Global placement keeps other cells out of these rows, which could not
+    # be legalised in the gaps.
+    set top [expr {[lindex $heights end] + [[[lindex [dict get $level_rows [lindex $heights end]] 0] getSite] getHeight]}]
+    [odb::dbBlockage_create $block [$lane_box xMin] [lindex $heights 0] [$lane_box xMax] $top] setSoft
+    puts "place: $placed word registers over the pins of [$lane getName] in $levels rows, $moved more than a site off"
+    return $flops_placed
+}
+
+set aligned {}
+foreach lane $lanes { lappend aligned {*}[align_word_registers $lane 8] }
+
+# Legal placement moves those that stand on blocked supply shapes, and then
+# they are fixed for the rest of placement.
+detailed_placement
+foreach flop $aligned { $flop setPlacementStatus FIRM }
+
+# ----------------------------------------------------------------------------
 # Padding
 # ----------------------------------------------------------------------------
 
@@ -66,7 +174,11 @@ stitch_top_chains $lanes 20.0
 # The crossbar's muxes and output registers crowd the middle of the centre,
 # where the first routed run left its only router violations at 118% of the
 # routing room. Routability-driven placement at a lower density spreads them.
-place_design 0.60 -routability_driven
+# The top's cells fill about 4% of its core; at a density of 0.60 the
+# crossbar and the edge stages of the inner partitions still packed to 65
+# to 84% in places, where the flops' M2 pins took the tracks of the buses
+# passing over them.
+place_design 0.45 -routability_driven
 
 # Port buffering leaves out the scan inputs and cfg_rst_n, and each scan
 # input runs the length of the block to its chain's first flop. Each gets a
