@@ -219,9 +219,16 @@ partition's own drop counts the M6 between them. With whole straps as pins,
 the top's analysis applied each partition's 38 mW at the middle of every
 strap, 2.3 um of one-track M6 from the nearest cut, and read 14.9% there.
 
-The top's grid has M1 and M2 rails and M5 straps for its own cells, cut back
-0.5 um from the partitions, and M6 pairs with the partitions' phases in the
-strips, channels and centre, a pair every 40 tracks. One-track M7 straps, VSS
+The top's grid has M1 and M2 rails and M3 straps for its own cells, cut
+back 0.5 um from the partitions: VSS and VDD six tracks apart, a pair every
+5.4 um in the strips and channels and every 2.7 um in the centre, with a via
+onto every rail. M6 pairs with the partitions' phases stand in the strips,
+channels and centre, a pair every 40 tracks, and each M3 strap reaches them
+through a stack of V3, V4 and V5 under each M6 strap; 0.12 um M5 straps lie
+over the M3 straps and join the same stacks. With M5 straps and a V2 to V4
+stack at every rail, as before, the stacks' M4 pads took a third of the M4
+tracks of each strap column, and the top's horizontal buses overflowed
+there in global routing (runs/global_route_overflow.rst). One-track M7 straps, VSS
 on 4n+1 and VDD on 4n+3, take vias onto the top's M6 straps, a pair every 80
 tracks (5.12 um) outside the partitions. Over each partition a pair stands
 every 40 tracks, VSS on the 4n+1 track nearest the partition's first VSS
@@ -299,6 +306,23 @@ driven from one more level up. On the last run this took one group of
 member 5's status stage from 18 ps behind to within the rest, and the skew
 across the hierarchy from 138.1 ps to 108.2 ps at SS.
 
+The tree builder places the buffer behind a clock gate at the centre of the
+gate's registers, while the gate stays where its enable logic drew it, in
+the flow up to 26 um away. The gate's weak output (an RVT ICGx1) then drives
+that wire, and the placement estimate of the tree stage does not show the
+cost. With the top's grid and placement of the overflow fix, one gate of
+member 1's command stage drove 16 um to its buffer with a 94 ps edge, and
+its eight registers came 27 ps after the latest top register without a
+gate, so the skew across the hierarchy read 128.1 ps at SS. The ECO stage
+therefore checks the gates on the extracted routes before its first round.
+Where a gate's registers come more than 10 ps after that register and its
+one load is a tree buffer more than 5 um away, the gate moves beside the
+buffer, and the three rounds then repair the enable and the hold paths
+that the move changed. Moving the buffer to the gate instead did not hold,
+since the rows around the gate were full and legalizing took the buffer
+back. Moving every such buffer at the tree stage made the crossbar's gated
+registers early and cost 6.5 ps of setup.
+
 The routing stages walk from the clock ports through buffers and clock
 gates and list every net above the leaf level, and the router is held to
 the clock layers for those nets (``tools/hooks``). Without that hold the
@@ -313,8 +337,13 @@ clock trunks on M5 and M6 and on M6 and M7. Timing is repaired once on
 global-route parasitics, without design repair: on the top's routes that
 step buffered every net over the partitions for sharper edges, which no
 limit asks for, and doubled the cell count. The top is placed
-routability-driven at a density of 0.60, which spreads the crossbar that
-crowded the middle of the centre.
+routability-driven at a density of 0.45, which spreads the crossbar that
+crowded the middle of the centre; at 0.60 it still stood at 65% density
+there. Before global placement, each bit of the first word stage of every
+partition is placed in one of eight rows over the partition pin that drives
+it and fixed there: left to the placer, the stage of the partitions nearest
+the centre piled up at 84% density against the middle regions of the outer
+partitions, where global routing overflowed (runs/global_route_overflow.rst).
 
 The partition's abstract is written without growing its shapes into one
 another. Grown, they closed the gaps between the M5 pins at the edge, and

@@ -18,6 +18,83 @@ pad_wide_cells 6 1
 run_hook eco
 
 # ----------------------------------------------------------------------------
+# Late clock gates
+# ----------------------------------------------------------------------------
+
+# The tree builder puts the buffer behind a clock gate at the centre of the
+# gate's registers, and the gate stays where its enable logic placed it. On
+# one run a gate of eight registers drove 16 um of clock wire to that buffer
+# with its weak output (a 94 ps edge), and its registers came 27 ps after
+# the latest register without a gate, which set the skew across the
+# hierarchy at 128 ps. Where a gate's registers come more than 10 ps after
+# that register on the extracted routes, and its one load is a tree buffer
+# more than 5 um away, the gate moves beside that buffer. The buffer stays,
+# since the rows around such a gate were full and legalizing took the buffer
+# back to where it stood.
+proc gated_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf* [$inst getName]]} {
+            set output [clock_buffer_output $inst]
+            if {$output ne ""} { lappend pins {*}[gated_clock_pins [$output getNet]] }
+        } else {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $pins
+}
+
+proc latest_clock_arrival {pins} {
+    set latest -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} { set latest [expr {max($latest, $arrival)}] }
+    }
+    return $latest
+}
+
+proc move_late_gates {late_ps distance_um} {
+    set gated {}
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set pins [get_pins [gated_clock_pins [[$inst findITerm GCLK] getNet]]]
+        foreach pin $pins { dict set gated [get_full_name $pin] 1 }
+        lappend gates [list $inst [latest_clock_arrival $pins]]
+    }
+    set free {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        if {[dict exists $gated [get_full_name $pin]]} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "deskew_lane"} continue
+        lappend free $pin
+    }
+    set free_latest [latest_clock_arrival $free]
+    set moved 0
+    foreach entry $gates {
+        lassign $entry gate arrival
+        if {$arrival <= $free_latest + $late_ps} continue
+        set loads {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] != 1 || ![string match clkbuf* [[lindex $loads 0] getName]]} continue
+        set buffer [lindex $loads 0]
+        lassign [$gate getLocation] x y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [um [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]
+        if {$distance <= $distance_um} continue
+        $gate setLocation $buffer_x $buffer_y
+        $gate setPlacementStatus PLACED
+        incr moved
+        puts [format "late gate: %s at %.1f ps, latest without a gate %.1f ps, moved %.1f um to %s" \
+            [$gate getName] $arrival $free_latest $distance [$buffer getName]]
+    }
+    puts "late gates: $moved gates moved beside their buffers"
+}
+
+# ----------------------------------------------------------------------------
 # Repair on the extracted routes, three rounds
 # ----------------------------------------------------------------------------
 
@@ -34,6 +111,7 @@ foreach round {1 2 3} {
     report_stage_timing eco_before_$round
 
     global_route -start_incremental
+    if {$round == 1} { move_late_gates 10.0 5.0 }
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_remap
     # Sign-off read hold at the member inputs 17 ps below this stage's own
     # figure on the first ECO run, so the margin is 20 ps.
