@@ -50,7 +50,7 @@ a gcell there, under the whole bus and the buses passing over it. Partition
 492 and 522 to 540 um. In the centre the crossbar stood at 65% density.
 
 *Hold buffers.* Hold buffers are not a cause of their own: the release
-build's final netlist has 24,469 of them (Table 3), but 8,061 are inserted
+build's final netlist has 24,469 of them (Table 4), but 8,061 are inserted
 by the repair on global-route parasitics, after the first global route,
 whose overflow was already 1,850 tracks. Of the hold buffers that the tree
 stage inserts, 2,831 of about 3,500 pad shift paths (QN to SI) between a
@@ -61,9 +61,8 @@ the pile there.
 ==================
 
 Three changes to the top's flow address the causes. Together they form the
-candidate of this record; it is kept in
-``runs/patches/top_overflow_candidate.diff`` and is not part of the flow,
-for the reasons of section 5.
+candidate of this record. Its sign-off first failed (section 5); with the
+move of late clock gates of section 6 it is the top's flow.
 
 *M3 straps.* The rails join the M6 straps through M3 straps (VSS and VDD six
 tracks apart, a pair every 5.4 um in the strips and channels and every 2.7
@@ -213,33 +212,104 @@ Three attempts at the clock spread did not close it:
   and -21.3 ps of hold, and the flow ended at -11.9 ps of setup and -10.6
   ps of hold with 79,905 cells.
 
-The candidate is therefore not in the flow, and the signed-off layout stays
-the release layout with its 1,517 tracks of overflow where detailed routing
-starts. The item stays open in signoff/pending; the next step is the late
-gated branch of the candidate's tree (section 5) and its clock-gate enable
-path, with the sign-off of the whole candidate after it.
+These three left the candidate out of the flow at first, with the release
+layout and its 1,517 tracks of overflow where detailed routing starts.
 
-6. Cells by kind
+6. The late clock gate
+======================
+
+Traced on the candidate's extracted routes, the clock of partition 1's
+first command stage reached its gate through the three leaf buffers at 524
+ps, as the rest of the tree does, and then lost the time behind the gate.
+The gate (an RVT ICGx1, as the clock-gate wrapper names it) stood at x
+506.5 um, where its enable logic had drawn it, while the tree builder had
+put the one buffer behind it at x 490.3 um, in the middle of its eight
+registers. The gate's weak output drove those 16 um of clock wire:
+
+.. code-block:: text
+
+   at the tree stage (placement estimate)   GCLK 3.4 fF, edge 54.9 ps, gate 37.8 ps, buffer 35.7 ps
+   final, extracted                          GCLK 6.0 fF, edge 93.7 ps, gate 53.5 ps, buffer 43.7 ps
+
+The placement estimate of the tree stage showed 24 ps less than the routed
+wire, so the tree stage's own rule for late gated branches (section 7 of
+the flow notes) did not see this gate; at that stage its registers stood
+at 676.7 ps, within the rest. Of the 92 gates of the top, 50 stood more than
+5 um from the buffer behind them at the tree stage, up to 26 um.
+
+Two placements of the buffer did not hold. Moving every such buffer beside
+its gate at the tree stage made the gated registers early instead (the
+crossbar's by about 20 ps), and the flow ended at -6.5 ps of setup with a
+spread of 120.8 ps. Moving only the buffers of the late gates in the ECO
+stage did nothing, since the rows around the gate were full and legal
+placement took the buffer back 15.3 um to where it stood (spread 135.0 ps).
+
+The ECO stage now moves the gate instead. Before its first round it times
+the extracted routes, and each gate whose registers come more than 10 ps
+after the latest top register without a gate, and whose one load is a tree
+buffer more than 5 um away, is moved beside that buffer. The gate's clock
+input also comes from nearby (the last leaf buffer stood at x 489.9 um), and
+the three rounds repair the enable and hold paths that the move changed.
+Two gates moved on the candidate: partition 1's command gate (705.2 ps, 17.2
+um) and partition 3's word gate (689.3 ps, 11.2 um), against 678.6 ps for
+the latest register without a gate.
+
+.. table:: Table 3. The candidate before and after the move of late gates
+
+   ===============================================  ==============  ==============
+   quantity                                         candidate       with the move
+   ===============================================  ==============  ==============
+   flow's final setup and hold slack                +5.0, +20.0 ps  +5.5, +20.0 ps
+   cells of the top, final                          73,448          73,308
+   sign-off setup slack at SS (``slack`` alone)     -0.6 ps         +2.0 ps
+   sign-off hold slack at FF (``slack`` alone)      --              +17.0 ps
+   flat setup and hold at SS                        +5.1, +27.8 ps  +6.0, +27.8 ps
+   latest clock pin at SS                           705.5 ps        689.7 ps
+   clock spread across the hierarchy at SS          128.1 ps        112.3 ps
+   ===============================================  ==============  ==============
+
+The sign-off figures in the table come from ``signoff run --only timing``
+on each scratch build, the flat ones from ``make flat-timing``. The sign-off
+setup miss of the candidate was on the enable of a crossbar gate; the
+flow's own extraction read that path 5.6 ps better than the sign-off's, and
+with the sign-off's parasitics read into the flow's timer the flow also
+read -0.7 ps there. The difference comes from the extraction of the via
+stacks, not from their resistance values, which were tried in the flow's
+extraction and left the parasitics unchanged. A wider setup margin in the
+ECO rounds (10 ps instead of 5) ended at the same slack (+5.7 ps in the
+flow, +1.7 ps at sign-off), so the margin stays at 5 ps.
+
+With the move, the candidate's grid, placement and ECO are the flow of the
+top, and the signed-off layout of release 1.1 (runs/one_build_m3_grid.rst) is
+this one. Its whole sign-off passed under the release bars at both levels
+(top setup +2.0 ps at SS, hold +17.0 ps at FF, static drop 1.43% on VDD and
+1.72% on VSS), with every own check. The move comes after routing, so the
+global route of release 1.1 is that of the candidate, and the second map of
+section 5 holds for it. Detailed routing still starts from 190 tracks of
+overflow, so the item stays open in signoff/pending with that figure; the
+remaining piles are those given in section 5.
+
+7. Cells by kind
 ================
 
 The final DEFs counted by scripts/cell_census.py:
 
-.. table:: Table 3. Top cells by kind, final DEF
+.. table:: Table 4. Top cells by kind, final DEF
 
-   =============================  ==============  ==============
-   kind                           release build   candidate
-   =============================  ==============  ==============
-   synthesized cells, in place    28,186          28,021
-   hold buffers                   24,469          20,681
-   setup repeaters                14,630          17,235
-   resized logic copies           998             1,168
-   slew and length repeaters      1,803           1,652
-   port buffers                   3,907           3,751
-   scan repeaters and gates       149             163
-   clock tree                     825             785
-   taps                           7,746           7,746
-   row end caps                   6,736           6,736
-   =============================  ==============  ==============
+   =============================  ==============  ==============  ==============
+   kind                           release build   candidate       with the move
+   =============================  ==============  ==============  ==============
+   synthesized cells, in place    28,186          28,021          28,021
+   hold buffers                   24,469          20,681          20,541
+   setup repeaters                14,630          17,235          17,235
+   resized logic copies           998             1,168           1,168
+   slew and length repeaters      1,803           1,652           1,652
+   port buffers                   3,907           3,751           3,751
+   scan repeaters and gates       149             163             163
+   clock tree                     825             785             785
+   taps                           7,746           7,746           7,746
+   row end caps                   6,736           6,736           6,736
+   =============================  ==============  ==============  ==============
 
 In the release build the overflow came from the grid's strap columns (about three quarters of
 it) and from the piles of flops, repeaters and hold buffers at region edges

@@ -47,3 +47,10 @@ top_release,caliban_dsk,final,2.4,0.0,19.4,0.0,1850,0,9854.0,74959,,5886,release
 one_build_lane,deskew_lane,final,116.7,0.0,11.6,0.0,,0,1523.4,9621,61.5,,one make signoff of fb88899 from a clean checkout (100 min with the top); SIGNOFF PASS under --release: setup +123 ps hold +12 ps (FF); IR 0.90%
 one_build_top,caliban_dsk,final,2.4,0.0,19.4,0.0,1850,0,9854.0,74959,,6000,one make signoff of fb88899 from a clean checkout (100 min both levels); SIGNOFF PASS under --release at both levels with every own check; same layout as the release build
 top_overflow_candidate,caliban_dsk,final,5.0,0.0,20.0,0.0,190,0,9851.2,73448,,,candidate flow: M3 straps (2.7 um pairs in the centre) with M5 over them, word registers over the partition pins, density 0.45; first GR 209 tracks; sign-off setup -0.6 ps SS (clock gate enable) and flat clock spread 128.1 ps SS; IR VDD 1.44% VSS 1.29%; not in the flow
+top_gate_buffers_tree,caliban_dsk,final,-6.5,-22.3,20.0,0.0,,0,9947.5,73687,,,candidate with every buffer behind a clock gate moved beside its gate at the tree stage (92 buffers); the crossbar's gated registers came early; flat setup -2.6 ps SS and clock spread 120.8 ps SS; not taken
+top_cut_resistance,caliban_dsk,final,5.0,0.0,20.0,0.0,190,0,9851.2,73448,,,candidate with the platform's via resistances set on the cut layers before the flow's extraction; the extracted parasitics came out byte for byte the same; not taken
+top_gate_buffers_eco,caliban_dsk,final,0.0,0.0,20.0,0.0,190,0,9853.1,73472,,,candidate with the buffers of the two late clock gates moved beside their gates before the first ECO round; legal placement took them back 15 um; sign-off setup -4.2 ps SS; flat clock spread 135.0 ps SS; not taken
+top_late_gates,caliban_dsk,final,5.5,0.0,20.0,0.0,190,0,9851.3,73308,,,candidate with the two late clock gates moved beside the buffer behind them before the first ECO round; sign-off (slack alone) setup +2.0 ps SS hold +17.0 ps FF; flat +6.0/+27.8 ps SS and +203.2/+7.8 ps FF; clock spread 112.3 ps SS 70.0 ps FF; taken into the flow (9486e5b)
+top_late_gates_margin10,caliban_dsk,final,5.7,0.0,20.0,0.0,190,0,9850.3,73293,,,as top_late_gates with an ECO setup margin of 10 ps; sign-off (slack alone) setup +1.7 ps SS hold +16.9 ps FF; flat clock spread 111.8 ps SS; not taken
+release_1_1_lane,deskew_lane,final,116.7,0.0,11.6,0.0,,0,1523.4,9621,61.5,,one make signoff of 125d9ab from a clean checkout (80 min with the top); SIGNOFF PASS under --release: setup +123.0 ps hold +11.6 ps (FF); IR 0.90% VDD 0.88% VSS; same layout as release 1.0
+release_1_1_top,caliban_dsk,final,5.5,0.0,20.0,0.0,190,0,9851.3,73308,,4814,one make signoff of 125d9ab from a clean checkout (80 min both levels); SIGNOFF PASS under --release at both levels with every own check; sign-off setup +2.0 ps SS hold +17.0 ps FF; IR 1.43% VDD 1.72% VSS; flat +6.0/+27.8 ps SS +203.2/+7.8 ps FF; skew 112.3 ps SS 70.0 ps FF; first GR 209 tracks; release 1.1
