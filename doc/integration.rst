@@ -64,7 +64,67 @@ empty build folder and the release bars applied, then built the same
 layout again, at the same pinned thread count, and gave SIGNOFF PASS for
 both levels in that one run, with every own check passing and every
 figure equal to the release build's (runs/one_build.rst). The figures below
-therefore hold for both builds.
+therefore hold for both builds of release 1.0.
+
+Release 1.1, one ``make signoff`` of commit ``125d9ab`` from a clean
+checkout with the release bars applied (runs/one_build_m3_grid.rst),
+changes the top's layout only. The top's own cells take their supply from
+M3 straps with M5 straps over them, a pair every 5.4 um in the strips and
+channels and every 2.7 um in the centre, in place of the M5 straps alone of
+Table 9. The first word stage of each partition stands in eight rows over
+the partition's pins, the top is placed at a density of 0.45, and the ECO
+stage moves a clock gate whose registers come late beside the buffer that
+it drives. The outline, pins, M6 to M9 grid, bumps, reserved tracks, modes,
+budgets and the partition are unchanged. The hand-off views of release 1.1
+are those of that build. Every table of this document holds for release
+1.1, except for the figures of Table 1a, which replace those of the tables
+named in it. They come from the sign-off reports of that build (power,
+drop, clocks, and the worst path of each port group in the timing reports
+of each corner), its flat timing check and its placement log. In release
+1.1 the timing reports list the worst paths of every group, so the member
+inputs at SS and their hold slack are given there too.
+
+.. table:: Table 1a. Figures of release 1.1 that differ from release 1.0
+
+   ===============================================================  ========================  ========================  =============================================
+   figure                                                           release 1.0               release 1.1               table of release 1.0
+   ===============================================================  ========================  ========================  =============================================
+   top's own placed cells                                           74,959                    73,308                    Table 2
+   top, global-route overflow where detailed routing starts         1,517 tracks              190 tracks                none
+   top's static drop, VDD                                           1.43% (9.99 mV)           1.43% (10 mV)             Table 11
+   top's static drop, VSS                                           1.92% (13.4 mV)           1.72% (12.0 mV)           Table 11
+   worst place of the top's VDD drop                                (646.569, 162.540)        (649.998, 155.520)        Table 11
+   worst place of the top's VSS drop                                (101.655, 1.890)          (105.705, 3.510)          Table 11
+   both levels, VDD and VSS                                         2.33%, 2.79%              2.33%, 2.60%              Table 11
+   block, total power at TT                                         367.9 mW                  367.8 mW                  Table 12
+   top's own cells                                                  64.1 mW                   64.0 mW                   Table 12
+   ``clk`` insertion delay, SS and FF                               563.4 to 664.2 ps,        577.4 to 689.7 ps,        Table 14
+                                                                    340.7 to 395.8 ps         346.5 to 416.5 ps
+   skew across the hierarchy, SS and FF (limit 120 ps)              100.7 ps, 55.1 ps         112.3 ps, 70.0 ps         Table 14
+   ``clk`` mean arrival, SS / TT / FF                               597.0 / 446.3 / 359.8 ps  627.7 / 471.3 / 381.8 ps  Table 14
+   ``clk`` port register farthest from the mean, SS / TT / FF       23.5 / 17.2 / 14.2 ps     26.1 / 20.9 / 17.3 ps     Table 14
+   worst clock-pin slew at TT (limit 60 ps)                         37.1 ps                   37.9 ps                   Table 14
+   ``cfg_clk`` mean arrival, SS / TT / FF                           511.3 / 386.6 / 313.9 ps  476.0 / 359.9 / 292.3 ps  Table 15
+   ``cfg_clk`` port register farthest from the mean, SS / TT / FF   4.5 / 4.6 / 4.8 ps        22.1 / 15.9 / 13.7 ps     Table 15
+   ``member_*`` setup slack, SS / TT / FF                           not measured / +138.8 /   +86.6 / +181.9 / +230.5   Table 17
+                                                                    +201.5
+   ``member_*`` hold slack, SS / TT / FF                            not measured              +62.0 / +32.4 / +17.0     Table 17
+   ``slice_*`` setup slack, SS / TT / FF                            +137.4 / +205.2 / +241.6  +95.1 / +172.9 / +217.5   Table 17
+   ``slice_*`` hold slack, SS / TT / FF                             +99.4 / +67.0 / +48.0     +106.7 / +74.2 / +55.0    Table 17
+   ``cfg_in_*`` setup slack, SS / TT / FF                           +633.2 / +804.4 / +893.1  +584.3 / +777.1 / +881.4  Table 17
+   ``cfg_out_*`` setup slack, SS / TT / FF                          +612.3 / +783.0 / +879.5  +419.0 / +665.0 / +804.2  Table 17
+   ``rst_n`` setup slack, SS / TT / FF                              not measured / +635.2 /   +613.6 / +642.7 / +658.4  Table 17
+                                                                    +653.9
+   ``cfg_rst_n`` setup slack, SS / TT / FF                          +478.5 / +547.5 / +583.2  +498.3 / +565.2 / +601.6  Table 17
+   shift mode, worst setup at SS                                    +4,471.5 ps               +4,486.2 ps               Table 17
+   top, all paths, setup (SS) and hold (FF)                         +5.1 ps, +17.2 ps         +2.0 ps, +17.0 ps         Table 18
+   both levels flat, SS, setup and hold                             +2.4 ps, +26.8 ps         +6.0 ps, +27.8 ps         Table 18
+   both levels flat, FF, setup and hold                             +204.6 ps, +11.6 ps       +203.2 ps, +7.8 ps        Table 18
+   scan chain 4, top flops and length                               560, 3,145, inverted      561, 3,146, not inverted  Table 20
+   scan chain 5, top flops and length                               683, 3,268, not inverted  682, 3,267, inverted      Table 20
+   scan chain 6, top flops and length                               718, 3,303, inverted      717, 3,302, not inverted  Table 20
+   scan chain 13, length                                            799, inverted             800, not inverted         Table 20
+   ===============================================================  ========================  ========================  =============================================
 
 2. Outline and placement
 ========================

@@ -11,44 +11,43 @@ partitions (`deskew_lane`, four `fakeram_256x128` SRAMs each) and a top
 
 ![caliban_dsk routed](runs/pictures/caliban_dsk_final.png)
 
-The picture shows the routed top of the release build: eight partitions in
+The picture shows the routed top of release 1.1: eight partitions in
 one row, the centre with the pointer engine and crossbar, and the north
 strip with the transport registers over them.
 
 ## Status
 
-One `make signoff THREADS=8 SIGNOFF_OPTIONS=--release` of commit `fb88899`
-from a clean checkout with an empty build folder (100 minutes) gave SIGNOFF
-PASS under the release bars for `deskew_lane` (29 passed) and for
+One `make signoff THREADS=8 SIGNOFF_OPTIONS=--release` of commit `125d9ab`
+from a clean checkout with an empty build folder (80 minutes) gave
+SIGNOFF PASS under the release bars for `deskew_lane` (29 passed) and for
 `caliban_dsk` (31 passed), and every own check of that run passed: item 7
 rules on the final DEFs and on both abstracts, utilization, channels, SLVT,
 flat timing and skew across the hierarchy, scan shift, four-state reset,
 equivalence, flow results and the top's Liberty against its layout; its
 hand-off manifest gives PASS (release) for each level and a clean worktree
-(runs/one_build.rst). Its layout and figures equal those of the earlier
-release build of `5c9702e` (runs/release_build.rst), whose top needed a
-second run after the sign-off record was written. The figures below are
-from that layout; runs/runs.csv and the run records in runs/ give the
-history.
+(runs/one_build_m3_grid.rst). This is release 1.1. Its top has the M3 grid,
+the word registers over the partition pins and the moved late clock gates
+of runs/global_route_overflow.rst, which start detailed routing from 190
+tracks of overflow instead of 1,517. The partition is the same as in
+release 1.0. runs/runs.csv and the run records in runs/ give the history.
 
-Targets of the specification against the one build of commit `fb88899`
+Targets of the specification against the one build of commit `125d9ab`
 (one `make signoff SIGNOFF_OPTIONS=--release` from a clean checkout with an
-empty build folder, 8 threads; runs/one_build.rst), whose figures equal
-those of the release build of `5c9702e` (runs/release_build.rst):
+empty build folder, 8 threads; runs/one_build_m3_grid.rst):
 
 | target | limit | measured | check |
 |---|---|---|---|
 | sustained throughput per member | >= 15 words in 16 cycles | 15.000 | sign-off bench, `+test=workload` |
 | latency, member pins to slice outputs | <= 16 cycles | 12 | same run |
 | partition sign-off, all modes and corners | SIGNOFF PASS | PASS (release): setup +123.0 ps, hold +11.6 ps | `signoff run signoff/deskew_lane.toml --release` |
-| top sign-off, all modes and corners | SIGNOFF PASS | PASS (release) in the one build of `fb88899`: setup +5.1 ps, hold +17.2 ps | `signoff run signoff/caliban_dsk.toml --release` |
-| flat setup and hold, both levels with parasitics | >= 0 | SS +2.4 / +26.8 ps, FF +204.6 / +11.6 ps | `make flat-timing` |
-| clock skew across the hierarchy | <= 120 ps | 100.7 ps SS, 55.1 ps FF (spread of clk latency over 29,169 register clock pins) | `make flat-timing` |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS (release): setup +2.0 ps, hold +17.0 ps | `signoff run signoff/caliban_dsk.toml --release` |
+| flat setup and hold, both levels with parasitics | >= 0 | SS +6.0 / +27.8 ps, FF +203.2 / +7.8 ps | `make flat-timing` |
+| clock skew across the hierarchy | <= 120 ps | 112.3 ps SS, 70.0 ps FF (spread of clk latency over 29,169 register clock pins) | `make flat-timing` |
 | partition utilization | 62% | 61.5% routed | `make check-targets` |
 | channels between partitions | <= 12 um | 10.8 um | `make check-targets` |
 | SLVT share | <= 35% of cells | 0% at every level | `make check-targets` |
 | item 7 rules on the final DEFs | 0 violations | 0 at both levels (partition 6 of 6 passed, top 9 of 9: padding, reserved M6 traced west to east, reserved M7, clock layers, both abstracts with every reserved track open) | `make check-rules` |
-| static IR drop | 1% partition, 2% top | partition 0.90%; top 1.43% VDD, 1.92% VSS | sign-off `ir` |
+| static IR drop | 1% partition, 2% top | partition 0.90%; top 1.43% VDD, 1.72% VSS | sign-off `ir` |
 | router violations | 0 | 0 at both levels | `make check-flow-results` |
 | DRC of the merged GDS | no class beyond a stock block's | pass at both levels | sign-off `drc` |
 | router-rule check of the routed wires | no marker | pass at both levels | sign-off `routing` |
@@ -58,17 +57,20 @@ those of the release build of `5c9702e` (runs/release_build.rst):
 | coverage, lines and branches | >= 90% | 100% and 100% at both levels (one exclusion) | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | sign-off `mutants` |
 | top Liberty against the routed top | 2% or 2 ps | 12,626 arcs at SS and at FF, 0 misses | `make check-models` |
-| cells, partition / top's own | estimates 30,000 / 37,000 | 9,621 / 74,959 routed (5,691 / 28,679 synthesized) | `make gds` |
+| cells, partition / top's own | estimates 30,000 / 37,000 | 9,621 / 73,308 routed (5,691 / 28,679 synthesized) | `make gds` |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the one build of commit `fb88899`: one `make signoff
-THREADS=8 SIGNOFF_OPTIONS=--release` from a clean checkout with an empty
-build folder, which built, signed off and collected the hand-off views of
-both levels; its `build/handoff/manifest.toml` names that commit, a clean
-worktree and PASS (release) for each level (runs/one_build.rst). Its layout
-and figures equal those of the earlier release build of `5c9702e`
-(runs/release_build.rst). Verdicts under `--release`:
+Release 1.1 is the one build of commit `125d9ab` above, which built, signed
+off and collected the hand-off views of both levels; its
+`build/handoff/manifest.toml` names that commit, a clean worktree and PASS
+(release) for each level. Release 1.0 was the one build of commit `fb88899`
+(runs/one_build.rst), with the same partition and the earlier top layout,
+which started detailed routing from 1,517 tracks of overflow. The
+integration notes (doc/integration.rst) give the figures of release 1.0,
+and their Table 1a those of release 1.1 that differ. The pin map, outline,
+supply straps, bumps, reserved tracks, modes and budgets are the same in
+both. Verdicts of release 1.1 under `--release`:
 
 | level | verdict | open |
 |---|---|---|
@@ -77,21 +79,28 @@ and figures equal those of the earlier release build of `5c9702e`
 
 Open items of the release:
 
-- global routing of the top ends with 1,850 tracks of overflow (M2 520,
-  M4 752, M6 553), and detailed routing starts from 1,517 tracks, which it
-  clears with no violation. The causes are the M4 pads of the M5 straps'
-  via stacks and transport stages piled against placement regions. A
-  candidate flow (M3 straps, word registers over the partition pins,
-  density 0.45; runs/patches/top_overflow_candidate.diff) starts detailed
-  routing from 190 tracks, but its sign-off misses setup at SS by 0.6 ps and
-  its clock spread across the hierarchy is 128.1 ps at SS against 120, so
-  it is not in the flow (row `route_overflow` in `signoff/pending`,
-  runs/global_route_overflow.rst);
+- global routing of the top ends with 209 tracks of overflow (M2 91, M4
+  71, M6 37), and detailed routing starts from 190 tracks on 189 gcell
+  edges, which it clears with no violation. What is left lies where the
+  middle transport stages pile against their placement regions, at the
+  hold buffers of partition 4's command stage and in the crossbar (row
+  `route_overflow` in `signoff/pending`, runs/global_route_overflow.rst);
 - six surviving mutants (partition 15, 16, 96, 97; top 7, 91), above the
-  bars, whose reasons are in tb/README.rst (simulation, not proof);
+  bars, whose reasons are in tb/README.rst (simulation, not proof); the run
+  `release_lead` steps one member's lead across the release bound one word
+  at a time and catches none of them;
+- the release rule at its bound depends on which member leads: with member
+  0 leading, the group is released at a lead of 447 words, with member 4
+  leading only at 446, because the engine takes its reference MFN from the
+  lowest active member one cycle late; the specification gives the rule in
+  the engine's counts but not the cycle at which they are judged (tb/README.rst,
+  test plan);
 - the repair of clock nets off their layers (runs/clock_layer_rerouting.rst)
   cleared every net on this build, but it rests on the router finding room
   and is not proved for every placement;
+- the flow's own extraction reads some paths up to 6 ps better than the
+  sign-off's (runs/global_route_overflow.rst, section 6), so the top's
+  sign-off setup slack (+2.0 ps) is below the flow's (+5.5 ps);
 - power and IR drop count each SRAM at the power its Liberty and the
   sign-off configuration give, and the SRAM's timing comes from one
   Liberty view for every corner, so those figures are estimates.
@@ -110,9 +119,10 @@ equivalence, scan, reset, flat-timing and model checks with their bad
 inputs, the rule check's bad inputs, and `signoff run --early` on both
 placed levels. A check whose miss is listed in `signoff/pending` is reported
 as a listed miss. The run ends with a line `ci: N passed, N listed misses,
-N failed`. On a clean clone of commit `027d3f8` with an empty home folder
-it took 39 minutes on the shared machine and ended with 23 passed, 0 listed
-misses and 0 failed; later commits change only documents.
+N failed`. On a clean clone of commit `9486e5b` with an empty home folder
+it took 30 minutes on the shared machine and ended with 23 passed, 0 listed
+misses and 0 failed; later commits change only documents and the sign-off
+record.
 
 `make gds views handoff` builds both levels to GDS and collects the
 hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
