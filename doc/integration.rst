@@ -76,11 +76,15 @@ the partition's pins, the top is placed at a density of 0.45, and the ECO
 stage moves a clock gate whose registers come late beside the buffer that
 it drives. The outline, pins, M6 to M9 grid, bumps, reserved tracks, modes,
 budgets and the partition are unchanged. The hand-off views of release 1.1
-are those of that build. Every table of this document holds for release
-1.1, except for the figures of Table 1a, which replace those of the tables
-named in it. They come from the sign-off reports of that build (power,
+are those of that build. The figures of the top's layout that differ in
+release 1.1 are given in Table 1a, and replace those of the tables and
+sections named in it. The other figures of this document follow from the
+floorplan, the grid above M6, the partition, the RTL and the constraints,
+which release 1.1 leaves as they were, and were not read again. The figures
+of Table 1a come from the sign-off reports of that build (power,
 drop, clocks, and the worst path of each port group in the timing reports
-of each corner), its flat timing check and its placement log. In release
+of each corner), its flat timing check, its model check, the SS model of
+its hand-off views and its placement log. In release
 1.1 the timing reports list the worst paths of every group, so the member
 inputs at SS and their hold slack are given there too.
 
@@ -120,6 +124,15 @@ inputs at SS and their hold slack are given there too.
    top, all paths, setup (SS) and hold (FF)                         +5.1 ps, +17.2 ps         +2.0 ps, +17.0 ps         Table 18
    both levels flat, SS, setup and hold                             +2.4 ps, +26.8 ps         +6.0 ps, +27.8 ps         Table 18
    both levels flat, FF, setup and hold                             +204.6 ps, +11.6 ps       +203.2 ps, +7.8 ps        Table 18
+   largest model difference at SS and FF                            0.94 ps, 0.96 ps          0.84 ps, 1.07 ps          Section 2.4
+   ``member_data`` input capacitance at SS                          0.60 to 1.09 fF           0.60 to 1.16 fF           Table 8
+   ``member_valid``, ``member_frame_start``, ``member_marker``      0.63 to 0.96 fF           0.67 to 1.02 fF           Table 8
+   ``clk``, ``rst_n`` input capacitance at SS                       1.32 fF, 0.73 fF          2.00 fF, 0.68 fF          Table 8
+   ``cfg_clk``, ``cfg_rst_n`` input capacitance at SS               4.65 fF, 0.82 fF          3.37 fF, 0.73 fF          Table 8
+   ``cfg_in_data`` input capacitance at SS                          0.70 to 10.96 fF          0.76 to 10.95 fF          Table 8
+   ``cfg_in_start``, ``cfg_in_valid`` input capacitance at SS       1.91 fF, 2.50 fF          9.70 fF, 7.16 fF          Table 8
+   ``scan_en``, ``test_mode`` input capacitance at SS               1.08 fF, 6.45 fF          1.00 fF, 7.85 fF          Table 8
+   ``scan_in`` input capacitance at SS                              0.72 to 0.75 fF           0.69 to 0.73 fF           Table 8
    scan chain 4, top flops and length                               560, 3,145, inverted      561, 3,146, not inverted  Table 20
    scan chain 5, top flops and length                               683, 3,268, not inverted  682, 3,267, inverted      Table 20
    scan chain 6, top flops and length                               718, 3,303, inverted      717, 3,302, not inverted  Table 20
@@ -527,7 +540,8 @@ levels' trees.
 
 The budgets therefore hold as given when the chip's registers that launch
 the member inputs and capture the slice outputs see the ``clk`` edge at the
-mean arrival of Table 14, 597.0 ps after the edge at the block's pin at SS.
+mean arrival of Table 14, 597.0 ps after the edge at the block's pin at SS
+(627.7 ps in release 1.1, Table 1a).
 Any skew between the two must be taken from the chip's side of the budget.
 The ring ports count in the same way from the mean arrival of ``cfg_clk``
 (Table 15). Every port register of the block stays within 5% of the period
@@ -607,9 +621,10 @@ in ps.
    every port, shift mode  both         4,000 / 0 ps                +4,471.5 at SS (``scan_in``)    not measured             release build, sign-off ``caliban_dsk``
    ======================  ===========  ==========================  ==============================  =======================  =======================================
 
-At TT and FF the member inputs have the smallest margin of any path, 138.8
-and 201.5 ps. Their slack at SS lies above the worst setup path of the top,
-+5.1 ps inside the core (Table 18), and was not reported. The scan outputs
+In release 1.0, at TT and FF the member inputs have the smallest margin of
+any path, 138.8 and 201.5 ps. Their slack at SS lies above the worst setup
+path of the top, +5.1 ps inside the core (Table 18), and was not reported.
+Release 1.1 gives them at every corner (Table 1a). The scan outputs
 keep a token 50 ps in functional mode, since nothing outside reads them
 there, and the scan inputs are held low.
 
