@@ -29,7 +29,8 @@ hand-off manifest gives PASS (release) for each level and a clean worktree
 the word registers over the partition pins and the moved late clock gates
 of runs/global_route_overflow.rst, which start detailed routing from 190
 tracks of overflow instead of 1,517. The partition is the same as in
-release 1.0. runs/runs.csv and the run records in runs/ give the history.
+release 1.0. Commits after `125d9ab` change only documents and run
+records. runs/runs.csv and the run records in runs/ give the history.
 
 Targets of the specification against the one build of commit `125d9ab`
 (one `make signoff SIGNOFF_OPTIONS=--release` from a clean checkout with an
@@ -119,10 +120,10 @@ equivalence, scan, reset, flat-timing and model checks with their bad
 inputs, the rule check's bad inputs, and `signoff run --early` on both
 placed levels. A check whose miss is listed in `signoff/pending` is reported
 as a listed miss. The run ends with a line `ci: N passed, N listed misses,
-N failed`. On a clean clone of commit `9486e5b` with an empty home folder
-it took 30 minutes on the shared machine and ended with 23 passed, 0 listed
-misses and 0 failed; later commits change only documents and the sign-off
-record.
+N failed`. On a clean clone of commit `866d175` with an empty home folder
+it took 29 minutes on the shared machine and ended with 23 passed, 0 listed
+misses and 0 failed (and the same in 30 minutes on `9486e5b`, the last
+change of the flow); later commits change only documents.
 
 `make gds views handoff` builds both levels to GDS and collects the
 hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
