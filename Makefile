@@ -305,3 +305,54 @@ check-flow-results-case:
 	fi
 
 include tools/equivalence.mk
+
+# ----------------------------------------------------------------------------
+# Census of the top's repair cells by cause
+# ----------------------------------------------------------------------------
+
+# Hold is timed at FF and setup at SS on the final database and its
+# extraction. CENSUS_BUILD names the layout read and CENSUS_DIR the tables
+# written, so that the census can run on a build it must not write into.
+CENSUS_BUILD ?= $(BUILD)
+CENSUS_DIR   ?= $(CENSUS_BUILD)/$(TOP)/reports/census
+CENSUS_DB    ?= $(CENSUS_BUILD)/$(TOP)/final.odb
+CENSUS_SPEF  ?= $(CENSUS_BUILD)/$(TOP)/final.spef
+CENSUS_DEF   ?= $(CENSUS_BUILD)/$(TOP)/final.def
+CENSUS_POWER ?= $(CENSUS_BUILD)/signoff/$(TOP)/power/instances.tsv
+
+census_tables = python3 scripts/repair_census.py --final-def $(1) \
+    $(foreach stage,place cts route eco,--stage-def $(stage)=$(CENSUS_BUILD)/$(TOP)/$(stage).def) \
+    $(foreach stage,cts route eco,--log $(stage)=$(CENSUS_BUILD)/$(TOP)/$(stage).log) \
+    --timing $(CENSUS_DIR) --power $(2) \
+    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(CENSUS_BUILD)/$(LANE)/views/$(LANE).lef,--lef $(lef)) --out $(3)
+
+.PHONY: census check-census-bad-input
+
+census:
+	mkdir -p $(CENSUS_DIR)
+	for check in hold setup; do \
+	    env FLOW_BLOCK=$(TOP) CENSUS_CHECK=$$check CENSUS_DB=$(CENSUS_DB) CENSUS_SPEF=$(CENSUS_SPEF) CENSUS_OUT=$(CENSUS_DIR) \
+	        $(BLOCK_VIEWS_$(TOP)) $(ROUTER_RUN) scripts/repair_census.tcl > $(CENSUS_DIR)/$$check.log 2>&1 \
+	        || { tail -20 $(CENSUS_DIR)/$$check.log; exit 1; }; \
+	    grep '^census: ' $(CENSUS_DIR)/$$check.log; \
+	done
+	$(call census_tables,$(CENSUS_DEF),$(CENSUS_POWER),$(CENSUS_DIR))
+
+# Each bad input must stop the census on its own message, with the paths
+# of a finished census run.
+CENSUS_CASES := tests/cases/census_stray_hold_buffer tests/cases/census_power_column
+
+check-census-bad-input:
+	for case in $(CENSUS_CASES); do \
+	    def=$(CENSUS_DEF); power=$(CENSUS_POWER); \
+	    if [ -f $$case/final.def ]; then def=$$case/final.def; fi; \
+	    if [ -f $$case/instances.tsv ]; then power=$$case/instances.tsv; fi; \
+	    log=$(CENSUS_DIR)/$$(basename $$case).log; \
+	    if $(call census_tables,$$def,$$power,$(CENSUS_DIR)/$$(basename $$case)) > $$log 2>&1; then \
+	        echo "$$case: the census passed a bad input"; exit 1; \
+	    elif ! grep -qF "$$(cat $$case/expected)" $$log; then \
+	        echo "$$case: the census stopped on another message"; tail -3 $$log; exit 1; \
+	    else \
+	        echo "$$case: failed as it must"; tail -1 $$log; \
+	    fi; \
+	done

@@ -23,8 +23,8 @@ KINDS = [
 FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
 
 
-def census(path):
-    counts = Counter()
+# Name and master of each component
+def components(path):
     inside = False
     with open(path) as handle:
         for line in handle:
@@ -32,22 +32,25 @@ def census(path):
                 inside = True
                 continue
             if line.startswith("END COMPONENTS"):
-                break
+                return
             if not inside:
                 continue
             match = re.match(r"\s*- (\S+) (\S+)", line)
-            if not match:
-                continue
-            name, master = match.group(1), match.group(2)
-            if FILL_MASTER.match(master):
-                counts["fill and decap"] += 1
-                continue
-            for kind, pattern in KINDS:
-                if re.search(pattern, name):
-                    counts[kind] += 1
-                    break
-            else:
-                counts["synthesized"] += 1
+            if match:
+                yield match.group(1), match.group(2)
+
+
+def kind_of(name, master):
+    if FILL_MASTER.match(master):
+        return "fill and decap"
+    for kind, pattern in KINDS:
+        if re.search(pattern, name):
+            return kind
+    return "synthesized"
+
+
+def census(path):
+    counts = Counter(kind_of(name, master) for name, master in components(path))
     if not counts:
         sys.exit(f"cell_census: no components in {path}")
     return counts
