@@ -267,6 +267,10 @@ def hold_class(path, masters, gates):
         if unit_of(start_inst) == unit_of(end_inst):
             return "scan shift within a stage"
         return "scan shift between units"
+    if not start_inst and start.startswith("member_"):
+        return "member ports"
+    if not end_inst and end.startswith("slice_"):
+        return "slice ports"
     if start_master == PARTITION:
         return "partition outputs to top registers"
     if end_master == PARTITION:
@@ -275,10 +279,6 @@ def hold_class(path, masters, gates):
         return "crossbar"
     if start_inst.startswith("u_config.") or end_inst.startswith("u_config.") or "cfg_clk" in path["clocks"]:
         return "configuration"
-    if not start_inst and start.startswith("member_"):
-        return "member ports"
-    if not end_inst and end.startswith("slice_"):
-        return "slice ports"
     return "other"
 
 
