@@ -9,8 +9,6 @@ source flow/lib/cts.tcl
 source flow/lib/route.tcl
 
 load_stage route {SS FF}
-set ::clock_tree_built 1
-read_constraints
 set clock_layers M6-M7
 set_routing_layers -signal M2-M7 -clock $clock_layers
 set upper_clock_nets [upper_clock_nets {clk cfg_clk} fakeram_256x128]
@@ -108,6 +106,12 @@ foreach round {1 2 3} {
     set eco_spef [file join $build_dir eco_input_$round.spef]
     extract_wires $eco_spef
     read_spef $eco_spef
+    # The port budgets pick their reference register on the first round's
+    # extracted wires, as sign-off does on the final ones.
+    if {$round == 1} {
+        set ::clock_tree_built 1
+        read_constraints
+    }
     report_stage_timing eco_before_$round
 
     global_route -start_incremental

@@ -9,7 +9,6 @@ source flow/lib/cts.tcl
 source flow/lib/route.tcl
 
 load_stage cts {SS FF}
-set ::clock_tree_built 1
 read_constraints
 set clock_layers M6-M7
 set_routing_layers -signal M2-M7 -clock $clock_layers
@@ -22,6 +21,11 @@ pad_wide_cells 6 1
 # ----------------------------------------------------------------------------
 
 route_globally 0.25
+
+# The port budgets pick their reference register on these wires (see the
+# repair after the tree).
+set ::clock_tree_built 1
+read_constraints
 repair_on_global_route 12
 report_stage_timing global_route
 

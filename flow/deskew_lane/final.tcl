@@ -9,8 +9,6 @@ source flow/lib/cts.tcl
 source flow/lib/route.tcl
 
 load_stage route {SS FF}
-set ::clock_tree_built 1
-read_constraints
 
 fill_rows
 check_supplies
@@ -22,5 +20,7 @@ save_stage final
 
 extract_wires [file join $build_dir final.spef]
 read_spef [file join $build_dir final.spef]
+set ::clock_tree_built 1
+read_constraints
 report_stage_timing final
 report_clock_stage final

@@ -161,12 +161,15 @@ proc parent_clock_net {net} {
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival, so the constraints are read
-# again once the tree exists, before timing repair.
+# Port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. They are read again once
+# the tree exists and its wires are estimated: picked without wires, the
+# register stood 17 ps from the mean of the routed tree at the fast corner,
+# and the flow read hold at the member inputs 16 ps above sign-off.
 proc repair_after_tree {hold_margin} {
     set ::clock_tree_built 1
-    read_constraints
     estimate_parasitics -placement
+    read_constraints
     repair_design
     repair_timing -setup -skip_last_gasp
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
