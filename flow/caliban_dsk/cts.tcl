@@ -108,7 +108,9 @@ puts "late gates: $hoisted buffers driven from one level higher"
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_after_tree 6
+# Hold margin of 5 ps: at the ends that meet hold narrowly, the placement
+# estimate read hold within 4.3 ps of sign-off at 99% of them.
+repair_after_tree 5
 
 report_stage_timing cts
 report_clock_stage cts

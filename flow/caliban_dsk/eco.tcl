@@ -116,10 +116,12 @@ foreach round {1 2 3} {
 
     global_route -start_incremental
     if {$round == 1} { move_late_gates 10.0 5.0 }
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_remap
-    # Sign-off read hold at the member inputs 17 ps below this stage's own
-    # figure on the first ECO run, so the margin is 20 ps.
-    repair_timing -hold -hold_margin 20
+    # The extracted wires read setup up to 5.9 ps above sign-off at the ends
+    # near the margin, and hold at the member inputs about 6 ps above the
+    # flat timing across the hierarchy, which counts from the mean of both
+    # levels' registers. The margins are 6 ps for setup and 8 ps for hold.
+    repair_timing -setup -setup_margin 6 -skip_pin_swap -skip_remap
+    repair_timing -hold -hold_margin 8 {*}$::hold_repair_options
     detailed_placement
     check_placement
     global_route -end_incremental

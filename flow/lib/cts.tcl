@@ -172,7 +172,7 @@ proc repair_after_tree {hold_margin} {
     read_constraints
     repair_design
     repair_timing -setup -skip_last_gasp
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 {*}$::hold_repair_options
     detailed_placement
     check_placement
     estimate_parasitics -placement

@@ -20,7 +20,7 @@ proc route_globally {adjustment} {
 proc repair_on_global_route {hold_margin} {
     global_route -start_incremental
     repair_timing -setup -skip_last_gasp
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 {*}$::hold_repair_options
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file [file join $::report_dir global_route_incremental.congestion.rpt]

@@ -103,6 +103,10 @@ proc run_hook {name} {
     if {[file exists $hook]} { source $hook }
 }
 
+# Options of the router's own for hold repair, which the setup hook sets.
+set hold_repair_options {}
+run_hook setup
+
 # ----------------------------------------------------------------------------
 # Timing summary
 # ----------------------------------------------------------------------------
