@@ -38,7 +38,7 @@ endef
 # The stages that route also read the hook for clock nets off their layers.
 # $(1) block, $(2) stage, $(3) inputs
 define layout_rule
-$(BUILD)/$(1)/$(2).odb: flow/$(1)/$(2).tcl $(3) $(FLOW_LIBRARY) $(wildcard $(ROUTER_HOOKS)/$(2).tcl) $(if $(filter route eco,$(2)),$(ROUTER_HOOKS)/clock_strays.tcl)
+$(BUILD)/$(1)/$(2).odb: flow/$(1)/$(2).tcl $(3) $(FLOW_LIBRARY) $(ROUTER_HOOKS)/setup.tcl $(wildcard $(ROUTER_HOOKS)/$(2).tcl) $(if $(filter route eco,$(2)),$(ROUTER_HOOKS)/clock_strays.tcl)
 	mkdir -p $(BUILD)/$(1)
 	scripts/same_inputs.sh check $$@ $$^ || { \
 	    env FLOW_BLOCK=$(1) FLOW_HOOKS=$(ROUTER_HOOKS) THREADS=$(THREADS) $(BLOCK_VIEWS_$(1)) \
