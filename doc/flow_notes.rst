@@ -271,8 +271,11 @@ the top chains.
    15       top ``cfg_clk`` flops, so that no chain crosses between clocks
    =======  ==============================================================
 
-The top's ``clk`` flops are dealt in turn, column by column from the east, to
-the chains that reach that far. In functional mode the scan inputs are held
+The top's ``clk`` flops are cut, column by column from the east, into runs
+of at most 32 flops behind one clock gate (or behind none), and the runs are
+dealt in turn to the chains that reach that far. Dealt one flop at a time,
+a chain stepped between gated and free branches of the tree at almost every
+hop, and hold repair put 6,572 buffers on those hops (runs/repair_census.rst). In functional mode the scan inputs are held
 low and nothing outside reads the scan outputs, so these keep a token
 50 ps there. In shift mode every port has 4 ns each way.
 

@@ -169,7 +169,7 @@ pad_wide_cells 6 1
 # again in the same run so that the new scan wires count. The partitions
 # stand in member order from west to east.
 global_placement -density 0.70 -skip_io
-stitch_top_chains $lanes 20.0
+stitch_top_chains $lanes 20.0 32
 
 # The crossbar's muxes and output registers crowd the middle of the centre,
 # where the first routed run left its only router violations at 118% of the

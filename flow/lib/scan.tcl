@@ -165,14 +165,57 @@ proc clock_port {inst} {
     return ""
 }
 
+# Clock gate that a flop's clock pin comes from, or an empty name for a
+# flop on the free branch.
+proc clock_branch {inst} {
+    set net [net_of $inst CLK]
+    for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} { return [$cell getName] }
+        if {![regexp {^(BUF|INV)} $master]} break
+        set net [net_of $cell A]
+    }
+    return ""
+}
+
+# Cuts flops in chain order into runs of at most run_length flops that share
+# a column and a clock branch, so that a shift hop between two branches of
+# the tree comes only where one run meets the next.
+proc branch_runs {flops column_width run_length} {
+    set runs {}
+    set column ""
+    set groups [dict create]
+    foreach inst [concat $flops [list ""]] {
+        set here ""
+        if {$inst ne ""} { set here [expr {int([um [lindex [$inst getLocation] 0]] / $column_width)}] }
+        if {$here ne $column && [dict size $groups] > 0} {
+            foreach branch [lsort [dict keys $groups]] {
+                set members [dict get $groups $branch]
+                for {set start 0} {$start < [llength $members]} {incr start $run_length} {
+                    lappend runs [lrange $members $start [expr {$start + $run_length - 1}]]
+                }
+            }
+            set groups [dict create]
+        }
+        if {$inst eq ""} break
+        set column $here
+        dict lappend groups [clock_branch $inst] $inst
+    }
+    return $runs
+}
+
 # Top chains. The scan ports are on the west edge, so every chain runs from
 # east to west and ends at a flop near that edge: the scan outputs, which the
 # functional mode times, then have short paths. Chain m of the first eight
 # starts with the four chains of partition m, in order, and goes on with top
-# flops west of that partition. The top's clk flops are dealt in turn, column
-# by column from the east, to the chains that reach that far; the cfg_clk
-# flops form the last chain, so that no chain crosses between the clocks.
-proc stitch_top_chains {lanes column_width} {
+# flops west of that partition. The top's clk flops are dealt in runs that
+# share a clock branch, column by column from the east, to the chains that
+# reach that far; the cfg_clk flops form the last chain, so that no chain
+# crosses between the clocks.
+proc stitch_top_chains {lanes column_width run_length} {
     set block [ord::get_db_block]
     set ins  [port_bits scan_in*]
     set outs [port_bits scan_out*]
@@ -219,19 +262,21 @@ proc stitch_top_chains {lanes column_width} {
         lappend reach $west_of
     }
 
-    # Top clk flops from east to west, dealt in turn.
+    # Top clk flops from east to west, dealt in turn by runs.
     set ordered [lreverse [order_by_location $core_flops $column_width]]
+    set runs [branch_runs $ordered $column_width $run_length]
     set members [lrepeat $last {}]
     set turn 0
-    foreach inst $ordered {
-        set x [lindex [$inst getLocation] 0]
+    foreach run $runs {
+        set x [lindex [[lindex $run 0] getLocation] 0]
         for {set tries 0} {$tries < $last} {incr tries} {
             set chain [expr {$turn % $last}]
             incr turn
             if {$x < [lindex $reach $chain]} break
         }
-        lset members $chain [concat [lindex $members $chain] [list $inst]]
+        lset members $chain [concat [lindex $members $chain] $run]
     }
+    puts "scan: [llength $ordered] top clk flops in [llength $runs] runs of one clock branch"
     for {set chain 0} {$chain < $last} {incr chain} {
         set tail [link_flops [lindex $tails $chain] [lindex $members $chain]]
         end_chain $tail [lindex $outs $chain]
