@@ -33,6 +33,37 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 
 separate_leaf_loads BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder counts a partition's insertion delay to its latest
+# register, the model's max_clock_tree_path. On one run the partitions'
+# registers came 17 ps (FF) and 30 ps (SS) before the top's on average, so
+# the member inputs read hold 12 ps better at the top than across the
+# hierarchy, and the partitions' SRAM clocks set the skew across it. Each
+# partition clock pin gets a buffer of its own, which takes up the gap.
+set db_block [ord::get_db_block]
+set partition_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach lane [instances_of deskew_lane] {
+    set pin [$lane findITerm clk]
+    set tree_net [$pin getNet]
+    set buffer [odb::dbInst_create $db_block $partition_buffer clkbuf_partition_$index]
+    set drop [odb::dbNet_create $db_block clknet_partition_$index]
+    $drop setSigType CLOCK
+    [$buffer findITerm A] connect $tree_net
+    $pin disconnect
+    $pin connect $drop
+    [$buffer findITerm Y] connect $drop
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x [expr {[[$lane getBBox] yMax] + [dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    incr index
+}
+puts "partition clock pins: $index buffers"
 detailed_placement
 
 # ----------------------------------------------------------------------------
