@@ -110,7 +110,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[llength $names] == 0} continue
     set pins [get_pins $names]
     foreach pin $pins { dict set gated [get_full_name $pin] 1 }
-    lappend gate_arrivals [list $inst [latest_arrival $pins]]
+    lappend gate_arrivals [list $inst [latest_arrival $pins] $pins]
 }
 set ungated {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -121,15 +121,28 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
 set ungated_latest [latest_arrival $ungated]
 set hoisted 0
 foreach entry $gate_arrivals {
-    lassign $entry gate arrival
+    lassign $entry gate arrival pins
     if {$arrival <= $ungated_latest + 10.0} continue
     set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_leaf_split_* [[$driver getInst] getName]]} continue
     set input [[$driver getInst] findITerm A]
     set source [parent_clock_net [$input getNet]]
     if {$source eq [$input getNet]} continue
+
+    set tree_net [$input getNet]
     $input disconnect
     $input connect $source
+
+    # One level up can be far up the tree: the move stays only where it
+    # brings the gate's registers nearer the latest register without a gate.
+    estimate_parasitics -placement
+    set moved_arrival [latest_arrival $pins]
+    if {abs($moved_arrival - $ungated_latest) >= $arrival - $ungated_latest} {
+        $input disconnect
+        $input connect $tree_net
+        puts [format "late gate: %s at %.1f ps kept, %.1f ps from one level up" [$gate getName] $arrival $moved_arrival]
+        continue
+    }
     incr hoisted
     puts [format "late gate: %s at %.1f ps, latest without a gate %.1f ps" [$gate getName] $arrival $ungated_latest]
 }
