@@ -120,14 +120,19 @@ foreach round {1 2 3} {
     # near the margin, and hold at the member inputs about 6 ps above the
     # flat timing across the hierarchy, which counts from the mean of both
     # levels' registers. The margins are 6 ps for setup and 8 ps for hold.
-    repair_timing -setup -setup_margin 6 -skip_pin_swap -skip_remap
+    repair_timing -setup -setup_margin 6
     repair_timing -hold -hold_margin 8 {*}$::hold_repair_options
     detailed_placement
     check_placement
     global_route -end_incremental
     route_in_detail
+
+    # Clock nets off their layers are routed again in each round, so that
+    # the next round repairs the paths of the nets torn up around them. Done
+    # once after the last round, it cost one run 15 ps of setup on a
+    # crossbar path.
+    reroute_clock_strays $upper_clock_nets {M6 M7} M2
 }
-reroute_clock_strays $upper_clock_nets {M6 M7} M2
 
 check_supplies
 save_stage eco
