@@ -174,6 +174,10 @@ in a region 16 um deep in the north strip right over the partition, which is
 what the partition's north budgets assume. The other stage is held in a
 region 30 um wide two thirds of the way from the partition's middle to the
 die's centre, so that no hop of the run is much longer than a third of it.
+The middle stages of status, commands and settings stand in a band 10 um
+wide on the centre's side of that region. The engine's release decision
+reads the status stage through about 575 ps of logic, and from the word
+stage's region member 7's last hop missed setup by 2.3 ps at sign-off.
 The crossbar, the pointer engine and the configuration decoder are placed by
 timing alone.
 
@@ -283,10 +287,20 @@ low and nothing outside reads the scan outputs, so these keep a token
 ==============
 
 Both levels build their trees with LVT buffers (BUFx4 to BUFx12) after
-placement, with the slow and the fast corner loaded, and the constraints
-are read again once the tree exists, so that the port budgets count from the
-mean clock arrival. Trunk wires are estimated on M5 in the partition and on
-M6 at the top, the layers that they are routed on.
+placement, with the slow and the fast corner loaded. The port budgets count
+from the register nearest the mean clock arrival, which is picked when the
+constraints are read, so each repair reads them after the parasitics that
+it times with: the tree's estimated wires, the global routes, the first ECO
+round's extraction. Read before any wires, the pick stood 17 ps from the
+mean of the routed tree at FF, and the flow met hold at the member inputs
+16 ps better than sign-off. Trunk wires are estimated on M5 in the
+partition and on M6 at the top, the layers that they are routed on.
+
+The top's tree builder counts a partition's insertion delay to its latest
+register, so the partitions' registers came 17 ps (FF) and 30 ps (SS)
+before the top's on average, and their SRAM clocks set the earliest clock
+across the hierarchy. Each partition clock pin therefore gets a BUFx4 of
+its own after the tree, which takes up that gap.
 
 The SRAMs' clock pins are taken off the net before the partition's tree is
 built. Each SRAM then gets a BUFx8 of its own beside its clock pin, driven
@@ -305,9 +319,11 @@ behind them, and a buffer added below them made the gated transport stages
 at the top about 40 ps late, which stretched the skew across the hierarchy.
 Where a gate's registers at the top are still clocked more than 10 ps after
 the latest top register without a gate, the buffer in front of the gate is
-driven from one more level up. On the last run this took one group of
-member 5's status stage from 18 ps behind to within the rest, and the skew
-across the hierarchy from 138.1 ps to 108.2 ps at SS.
+driven from one more level up, and the move stays only where the tree,
+estimated again, brings those registers nearer that register. One level
+up can be far up the tree: unchecked, it took member 2's command stage to
+502 ps against 669 ps (SS), and the clock spread across the hierarchy to
+193.7 ps.
 
 The tree builder places the buffer behind a clock gate at the centre of the
 gate's registers, while the gate stays where its enable logic drew it, in
@@ -388,11 +404,36 @@ against 0.32 ns). The top's last wire estimate and design repair after
 placement run with ``test_mode`` free.
 
 The top's last setup misses show only on routed wires. An ECO stage
-extracts the routed top, repairs setup and hold on those parasitics with a
-hold margin of 20 ps, and routes the changed nets incrementally. It does so
-in three rounds, since each round's hold buffers can lengthen a setup path
-once they are routed (a slice output by 41 ps on one run, and by 0.8 ps
-past zero after the second round on another). Fill and
+extracts the routed top, repairs setup and hold on those parasitics, and
+routes the changed nets incrementally. It does so in three rounds, since
+each round's hold buffers can lengthen a setup path once they are routed
+(a slice output by 41 ps on one run, and by 0.8 ps past zero after the
+second round on another). Clock nets that the router stepped off the clock
+layers are routed again at the end of each round, so that the next round
+repairs the paths of the nets torn up around them.
+
+The hold margins are set from the measured gap between each stage's wires
+and sign-off at the ends that meet hold narrowly, on release 1.1's routed
+top: the placement estimate came within 4.3 ps of sign-off at 99% of them,
+the global-route estimate within 6.0 ps and the extraction within 3.5 ps.
+The margins are 5 ps after the tree and on global route, and 8 ps in the
+ECO, where the flat timing across the hierarchy read the member inputs
+about 6 ps below the flow. The extraction read setup up to 5.9 ps above
+sign-off near the limit, so the ECO's setup margin is 6 ps. Hold repair
+pads only the ends that miss its margin: it had also padded the ends that
+met it most narrowly, one buffer per repair call on each of the 2,048
+member inputs (``tools/hooks``). Table 7 gives the margins.
+
+.. table:: Table 7. Repair margins of the top and the gaps they cover
+
+   ================  ===========  ============  ===========================================
+   repair            hold margin  setup margin  gap to sign-off, ends near the margin
+   ================  ===========  ============  ===========================================
+   after the tree    5 ps         0             hold 4.3 ps (99%)
+   global route      5 ps         0             hold 6.0 ps (99%)
+   ECO, 3 rounds     8 ps         6 ps          hold 3.5 ps, flat member inputs 6 ps; setup 5.9 ps
+   ================  ===========  ============  ===========================================
+ Fill and
 decap cells of both flavours are placed after routing, and each level's GDS
 is merged from the routed DEF and the kit's cell layouts, the partition's
 layout included at the top. The SRAM has no layout in the kit.

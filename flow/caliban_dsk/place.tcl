@@ -22,12 +22,18 @@ run_hook place
 # thirds of the way to the centre, which splits the run into hops of about
 # the same length: the one from that stage to the crossbar or the engine
 # is a third, the partition's own budget covers the short first one.
+# The middle stages of status, commands and settings stand in a band 10 um
+# wide on the centre's side of the word stage's region: the engine's
+# decision reads the status stage through 575 ps of logic, and from the
+# word stage's region the last hop of member 7 missed setup by 2.3 ps at
+# sign-off.
 set lanes [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
     [instances_of deskew_lane]]
 set die_centre [expr {[um [[[ord::get_db_block] getDieArea] xMax]] / 2}]
 set strip_top  [um [[[ord::get_db_block] getCoreArea] yMax]]
 set edge_depth 16.0
 set hop_half   15.0
+set control_width 10.0
 set member 0
 foreach lane $lanes {
     set box [$lane getBBox]
@@ -36,14 +42,20 @@ foreach lane $lanes {
     set lane_y2 [um [$box yMax]]
     set edge {}
     set middle {}
+    set control {}
     foreach {pipe outward} {u_word_pipe 1 u_status_pipe 1 u_command_pipe 0 u_settings_pipe 0} {
-        lappend edge   "g_lane\[$member\].$pipe.g_stage\[[expr {$outward ? 0 : 1}]\]."
-        lappend middle "g_lane\[$member\].$pipe.g_stage\[[expr {$outward ? 1 : 0}]\]."
+        lappend edge "g_lane\[$member\].$pipe.g_stage\[[expr {$outward ? 0 : 1}]\]."
+        set stage "g_lane\[$member\].$pipe.g_stage\[[expr {$outward ? 1 : 0}]\]."
+        if {$pipe eq "u_word_pipe"} { lappend middle $stage } else { lappend control $stage }
     }
     place_region "lane_${member}_edge" $edge [list [list $lane_x1 $lane_y2 $lane_x2 [expr {$lane_y2 + $edge_depth}]]]
     set source [expr {($lane_x1 + $lane_x2) / 2}]
     set x [expr {$source + 2.0 / 3.0 * ($die_centre - $source)}]
     place_region "lane_${member}_middle" $middle [list [list [expr {$x - $hop_half}] $lane_y2 [expr {$x + $hop_half}] $strip_top]]
+    set inward [expr {$x < $die_centre ? 1 : -1}]
+    set control_x1 [expr {$x + $inward * $hop_half}]
+    set control_x2 [expr {$control_x1 + $inward * $control_width}]
+    place_region "lane_${member}_control" $control [list [list [expr {min($control_x1, $control_x2)}] $lane_y2 [expr {max($control_x1, $control_x2)}] $strip_top]]
     incr member
 }
 
