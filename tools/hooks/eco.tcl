@@ -9,4 +9,4 @@ puts "clock layers: [llength $::upper_clock_nets] non-leaf clock nets held to $:
 # Setup repair on the routed top stops where a step costs more area than its
 # slack is worth at the stock price, 0.9 ps short of the margin on one run
 # (RSZ-9933). The last misses of the ECO rounds are worth the area.
-set_opt_config -area_per_period 10
+set_opt_config -area_per_period 30
