@@ -54,3 +54,20 @@ top_late_gates,caliban_dsk,final,5.5,0.0,20.0,0.0,190,0,9851.3,73308,,,candidate
 top_late_gates_margin10,caliban_dsk,final,5.7,0.0,20.0,0.0,190,0,9850.3,73293,,,as top_late_gates with an ECO setup margin of 10 ps; sign-off (slack alone) setup +1.7 ps SS hold +16.9 ps FF; flat clock spread 111.8 ps SS; not taken
 release_1_1_lane,deskew_lane,final,116.7,0.0,11.6,0.0,,0,1523.4,9621,61.5,,one make signoff of 125d9ab from a clean checkout (80 min with the top); SIGNOFF PASS under --release: setup +123.0 ps hold +11.6 ps (FF); IR 0.90% VDD 0.88% VSS; same layout as release 1.0
 release_1_1_top,caliban_dsk,final,5.5,0.0,20.0,0.0,190,0,9851.3,73308,,4814,one make signoff of 125d9ab from a clean checkout (80 min both levels); SIGNOFF PASS under --release at both levels with every own check; sign-off setup +2.0 ps SS hold +17.0 ps FF; IR 1.43% VDD 1.72% VSS; flat +6.0/+27.8 ps SS +203.2/+7.8 ps FF; skew 112.3 ps SS 70.0 ps FF; first GR 209 tracks; release 1.1
+lane_margins,deskew_lane,final,136.6,0.0,5.7,0.0,,0,1467.7,9109,61.0,,constraints read after the parasitics and hold repair of missed ends only; sign-off (whole run) setup +144.6 ps hold +4.5 ps FF; SIGNOFF PASS 28 passed
+top_census_1,caliban_dsk,final,8.1,0.0,10.1,0.0,1062,0,10002.0,72734,,,constraints read after the parasitics; hold margins 8/9/10 ps and ECO setup 8 ps; 19716 hold buffers; first GR 1743; not taken
+top_census_2,caliban_dsk,final,-0.3,-0.3,10.0,0.0,768,0,8824.0,61941,,,run 1 with hold repair of missed ends only and scan runs by clock branch; 7905 hold buffers; first GR 1313; not taken
+top_census_3,caliban_dsk,final,6.4,0.0,5.1,0.0,791,0,8904.0,60509,,,margins 5/5/5 ps and ECO setup 6 ps; 6911 hold buffers; sign-off setup -2.8 ps SS; flat skew 172.1 ps SS and hold -5.8 ps FF; not taken
+top_census_4,caliban_dsk,final,5.8,0.0,4.1,0.0,165,0,8677.4,60758,,,partition clock pin buffers and gate hoist guarded by an estimate; sign-off hold -4.0 ps FF; flat skew 193.7 ps SS; not taken
+top_census_4b,caliban_dsk,final,0.8,0.0,4.9,0.0,636,0,9166.8,63617,,,gate hoist judged on the re-estimated tree; 10366 hold buffers; sign-off setup -2.3 ps SS; flat skew 111.8 ps; flat hold -1.4 ps FF; not taken
+top_census_5,caliban_dsk,final,8.4,0.0,5.2,0.0,1058,0,8854.1,60117,,,run 4 with middle stages in bands of the strip's height; first GR 1310 all in the centre; not taken
+top_census_7,caliban_dsk,final,2.9,0.0,5.1,0.0,130,0,9334.2,66105,,,run 4 with signal wires estimated as M4 and M5 in placement and at the tree; 8893 hold buffers; not taken (area)
+top_census_8,caliban_dsk,place,,,,,,,,,,,middle regions 46 and 60 um wide; legal placement failed (2542 sites short); not taken
+top_census_9,caliban_dsk,final,-15.3,-281.7,6.3,0.0,169,0,9007.1,61674,,,run 4b with no hold margin before routing and 8 ps in the ECO; 8423 hold buffers; a clock net routed again after the last ECO round; not taken
+top_census_10,caliban_dsk,final,0.8,0.0,7.7,0.0,636,0,9191.6,63933,,,run 4b with ECO hold margin 8 ps and clock strays routed in each round; 10682 hold buffers; sign-off setup -2.4 ps SS; flat pass; not taken
+top_census_11,caliban_dsk,final,-7.5,-197.5,7.8,0.0,169,0,9008.4,61685,,,run 9 with clock strays routed in each round; not taken
+top_census_12,caliban_dsk,final,-10.3,-346.4,7.6,0.0,169,0,9007.8,61676,,,run 11 with registers and tree cells held in place in the ECO; not taken
+top_census_13,caliban_dsk,final,0.8,0.0,7.7,0.0,636,0,9191.7,63935,,,run 10 with the ECO's area price at 30; same ECO as run 10; not taken
+top_census_14,caliban_dsk,final,1.2,0.0,7.7,0.0,636,0,9191.6,63935,,,run 13 with ECO setup repair allowed to swap pins and rebuild logic; sign-off setup -2.3 ps SS; not taken
+top_census_15,caliban_dsk,final,9.0,0.0,8.1,0.0,91,0,9866.8,67770,,,run 14 with middle stages three quarters of the way to the centre; 7991 hold buffers; not taken (area)
+top_census_16,caliban_dsk,final,6.9,0.0,8.1,0.0,190,0,9089.8,63484,,,run 14 with the control middle stages in a band on the centre's side; 9099 hold buffers; sign-off slack 36 of 36; flat SS +7.8/+21.2 ps FF +220.7/+8.1 ps; skew 82.1 ps SS; first GR 234; layout of release 1.2

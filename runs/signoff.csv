@@ -1,30 +1,30 @@
 name,figure,value
 caliban_dsk,bench_latency_cycles,12
 caliban_dsk,bench_words_per_16_cycles,15
-caliban_dsk,cell_area_um2,9851.25
+caliban_dsk,cell_area_um2,9089.84
 caliban_dsk,core_area_um2,211422
 caliban_dsk,die_area_um2,213591
 caliban_dsk,excepted_endpoints,1966
 caliban_dsk,exceptions,33
-caliban_dsk,hold_slack_ns,0.017002
+caliban_dsk,hold_slack_ns,0.001012
 caliban_dsk,max_delays_ns,12.127
 caliban_dsk,period_ns,0.709
-caliban_dsk,power_mw,367.849
-caliban_dsk,setup_slack_ns,0.002014
+caliban_dsk,power_mw,363.821
+caliban_dsk,setup_slack_ns,0.001592
 caliban_dsk,synth_cells,28679
 caliban_dsk,timed_endpoints,44802
-caliban_dsk,wire_length_um,1.47663e+06
+caliban_dsk,wire_length_um,1.52144e+06
 deskew_lane,bench_latency_cycles,12
 deskew_lane,bench_words_per_16_cycles,15
-deskew_lane,cell_area_um2,1523.42
+deskew_lane,cell_area_um2,1467.65
 deskew_lane,core_area_um2,11694.8
 deskew_lane,die_area_um2,12069.8
 deskew_lane,excepted_endpoints,0
 deskew_lane,exceptions,4
-deskew_lane,hold_slack_ns,0.011598
+deskew_lane,hold_slack_ns,0.0045
 deskew_lane,period_ns,0.709
-deskew_lane,power_mw,37.9828
-deskew_lane,setup_slack_ns,0.122972
+deskew_lane,power_mw,37.6729
+deskew_lane,setup_slack_ns,0.144586
 deskew_lane,synth_cells,5691
 deskew_lane,timed_endpoints,12018
-deskew_lane,wire_length_um,77845.8
+deskew_lane,wire_length_um,77418.2
