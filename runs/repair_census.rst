@@ -186,3 +186,52 @@ taken.
                                                                     repair of the longer first hop: 9,866.8 um2
    ======  ======================================================  ===========================================================
 
+4. Census of the new top
+========================
+
+The same census on run 16, with the sign-off power report of the record
+run on that build, gives Table 6. The partition changed with the shared
+flow library (constraints read after the parasitics, hold repair of missed
+ends only): 2,399 hold buffers instead of 2,911, a cell area of 1,467.7
+um2 instead of 1,523.4 um2, 37.67 mW instead of 37.98 mW, and a sign-off
+hold slack of +4.5 ps instead of +11.6 ps, at the same 12 ps margin.
+
+.. table:: Table 6. Top's own cells of release 1.1 and of run 16
+
+   ============================================  ==============  ==============
+   quantity                                      release 1.1     run 16
+   ============================================  ==============  ==============
+   hold buffers                                  20,541          9,099
+   on scan hops                                  9,225           806
+   on partition outputs to top registers         6,121           1,809
+   on member inputs                              2,334           5,713
+   on slice outputs and in the crossbar          1,418           431
+   setup repeaters                               17,235          18,944
+   cell area of the top's own cells              9,851.3 um2     9,089.8 um2
+   power of the top's own cells                  63.99 mW        62.44 mW
+   of it hold buffers                            7.52 mW         4.69 mW
+   of it setup repeaters                         22.04 mW        23.63 mW
+   ============================================  ==============  ==============
+
+The member inputs carry more hold buffers than before, since the partition
+clock pin buffers move the partitions' input registers 17 ps later at FF;
+with the ECO's 8 ps margin they now meet hold in the flat timing across
+the hierarchy too, where they had missed by 5.8 ps.
+
+5. Left open
+============
+
+- The estimates before routing read setup worse than sign-off, by 19 ps
+  (placement) and 48 ps (global route) at the median of the near ends, and
+  repair on them adds cells: 899 setup repeaters at the tree and about
+  1,000 um2 of cells on global route in run 16. The global-route estimate
+  built from the kit's extraction rules read setup 24 ps worse instead of
+  48 ps on run 4b's top; it was measured, not tried in the flow.
+- Global routing still ends with overflow, and its figure moved between
+  165 and 1,237 tracks on one placement with changes of the tree stage
+  alone. The row ``route_overflow`` of signoff/pending keeps run 16's
+  figure and the attempts of Table 5.
+- The slack without a cell's hold buffers is an estimate (section 1), and
+  the census times the flow's extraction, not sign-off's.
+- The partition keeps its 12 ps hold margin, since it has no ECO stage; its
+  sign-off hold slack is +4.5 ps.
