@@ -88,7 +88,13 @@ Table 2 gives the cases of the later review that held for the plan.
 
 The RTL was changed once after its freeze, when a testbench run failed
 against specification section 5.1. The change was worked through the same
-concrete cases as the plan, and Table 3 gives the result.
+concrete cases as the plan, and Table 3 gives the result. The layout
+changes of release 1.2 (runs/repair_census.rst) leave every item of the
+plan as it was: the transport stages keep their depth in both directions,
+the top's tree still counts each partition's insertion delay, now with a
+buffer at each partition clock pin, and the repair margins and scan order
+are the flow's own. They were therefore not reviewed as a change of the
+plan, and no finding was added.
 
 .. table:: Table 3. Findings on later changes
 
