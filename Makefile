@@ -356,3 +356,42 @@ check-census-bad-input:
 	        echo "$$case: failed as it must"; tail -1 $$log; \
 	    fi; \
 	done
+
+# ----------------------------------------------------------------------------
+# Figure tables of a release for the integration notes
+# ----------------------------------------------------------------------------
+
+# RELEASE names the release and RELEASE_BUILD the build that signed it off.
+# The tables go to doc/release_figures.rst, which the integration notes
+# include; nothing is written when an input is missing or not understood.
+RELEASE       ?=
+RELEASE_BUILD ?= $(BUILD)
+
+.PHONY: release-figures check-release-figures-case
+
+release-figures:
+	@test -n "$(RELEASE)" || { echo "release-figures: name the release, for example RELEASE=1.2"; exit 1; }
+	python3 scripts/release_figures.py $(RELEASE_BUILD) --release $(RELEASE)
+
+# The bad case lies over a linked copy of a whole build, so that its one
+# defect must stop the script, with the message that the case expects.
+RELEASE_FIGURES_CASE := tests/cases/release_figures_no_figures
+RELEASE_FIGURES_WORK ?= $(BUILD)/release_figures_case
+
+check-release-figures-case:
+	rm -rf $(RELEASE_FIGURES_WORK)
+	mkdir -p $(RELEASE_FIGURES_WORK)
+	cp -rs $(abspath $(RELEASE_BUILD))/. $(RELEASE_FIGURES_WORK)/build
+	cd $(RELEASE_FIGURES_CASE) && find . -type f ! -name expected | while read file; do \
+	    rm -f $(abspath $(RELEASE_FIGURES_WORK))/build/$$file; \
+	    mkdir -p $$(dirname $(abspath $(RELEASE_FIGURES_WORK))/build/$$file); \
+	    cp $$file $(abspath $(RELEASE_FIGURES_WORK))/build/$$file; \
+	done
+	if python3 scripts/release_figures.py $(RELEASE_FIGURES_WORK)/build --release case \
+	        --out $(RELEASE_FIGURES_WORK)/release_figures.rst > $(RELEASE_FIGURES_WORK)/case.log 2>&1; then \
+	    echo "$(RELEASE_FIGURES_CASE): the script passed a bad input"; exit 1; \
+	elif ! grep -qF "$$(cat $(RELEASE_FIGURES_CASE)/expected)" $(RELEASE_FIGURES_WORK)/case.log; then \
+	    echo "$(RELEASE_FIGURES_CASE): the script stopped on another message"; tail -5 $(RELEASE_FIGURES_WORK)/case.log; exit 1; \
+	else \
+	    echo "$(RELEASE_FIGURES_CASE): failed as it must"; grep -F "$$(cat $(RELEASE_FIGURES_CASE)/expected)" $(RELEASE_FIGURES_WORK)/case.log; \
+	fi
