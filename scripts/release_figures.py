@@ -55,6 +55,12 @@ def literal(text):
     return f"``{text}``"
 
 
+# Free text of a report, with the characters that markup would take
+def plain(text):
+    text = re.sub(r"([\\*`|])", r"\\\1", str(text))
+    return re.sub(r"(\w)_(?=\W|$)", r"\1\\_", text)
+
+
 # ----------------------------------------------------------------------------
 # Reading, with every gap collected
 # ----------------------------------------------------------------------------
@@ -499,7 +505,7 @@ def write(build, release, history):
                 ["worktree", handoff.get("worktree", "not given"), handoff.get("worktree", "not given")]]
         blocks = {block.get("name"): block for block in handoff.get("block", [])}
         for key, label in (("signoff", "sign-off verdict"), ("signoff_run", "files read by the sign-off"), ("rules", "rule report")):
-            rows.append([label] + [blocks.get(level, {}).get(key, "not given") for level in LEVELS])
+            rows.append([label] + [plain(blocks.get(level, {}).get(key, "not given")) for level in LEVELS])
         rows.append(["files handed off"] + [str(len(blocks.get(level, {}).get("file", []))) for level in LEVELS])
         document.table("Hand-off manifest", f"Table {SECTION}.{document.tables + 1} gives what the hand-off manifest of the build "
                        "states for each level.", ["entry", literal(LANE), literal(TOP)], rows)
@@ -521,8 +527,8 @@ def write(build, release, history):
             ["utilization", f"{lane['utilisation_pct']:.1f}%", f"{top['utilisation_pct']:.1f}%"]]
     document.table("Outline and cells", f"Table {SECTION}.{document.tables + 1} gives the outline, cells and utilization "
                    "that each level's sign-off measured on its final layout.", ["figure", literal(LANE), literal(TOP)], rows)
-    rows = [[literal(level), state, name, text] for level in LEVELS for state, name, text in targets[level]["lines"]]
-    rows += [[literal(level), "verdict", "", targets[level]["verdict"][0]] for level in LEVELS]
+    rows = [[literal(level), state, name, plain(text)] for level in LEVELS for state, name, text in targets[level]["lines"]]
+    rows += [[literal(level), "verdict", "", plain(targets[level]["verdict"][0])] for level in LEVELS]
     document.table("Target check", f"Table {SECTION}.{document.tables + 1} gives the lines of the target check "
                    "(utilization, channels and SLVT share) on both final layouts.", ["level", "result", "target", "measured"], rows)
 
@@ -637,8 +643,8 @@ def write(build, release, history):
              ["router-rule violations at sign-off", str(lane["router_violations"]), str(top["router_violations"])]]
     document.table("Wire length", f"Table {SECTION}.{document.tables + 1} gives the routed wire length of each level "
                    "by layer, as the sign-off measured it.", ["figure", literal(LANE), literal(TOP)], rows)
-    rows = [[literal(level), state, name, text] for level in LEVELS for state, name, text in rules[level]["lines"]]
-    rows += [[literal(level), "verdict", "", rules[level]["verdict"][0]] for level in LEVELS]
+    rows = [[literal(level), state, name, plain(text)] for level in LEVELS for state, name, text in rules[level]["lines"]]
+    rows += [[literal(level), "verdict", "", plain(rules[level]["verdict"][0])] for level in LEVELS]
     document.table("Rule check", f"Table {SECTION}.{document.tables + 1} gives the lines of the rule check (reserved "
                    "tracks, padding, clock layers and both abstracts) on the final layouts.",
                    ["level", "result", "rule", "measured"], rows)
@@ -676,6 +682,13 @@ def write(build, release, history):
     rows += [[f"{literal(level)}, routed netlist against the RTL", f"equivalence: {equal[level]}"] for level in LEVELS]
     document.table("Scan, reset and equivalence", f"Table {SECTION}.{document.tables + 1} gives the verdicts of the "
                    "scan shift, four-state reset and equivalence checks.", ["netlist", "result"], rows)
+
+    # Notes of the sign-off
+    document.heading(f"{SECTION}.9 Notes of the sign-off", "-")
+    rows = [[literal(level), name, plain(note)] for level in LEVELS for name, check in reports[level]["checks"].items()
+            for note in check.get("notes", [])]
+    document.table("Sign-off notes", f"Table {SECTION}.{document.tables + 1} gives the notes of each sign-off check, "
+                   "which say what the check left out or assumed.", ["level", "check", "note"], rows)
     return "\n".join(document.lines).rstrip() + "\n", notices
 
 
