@@ -22,122 +22,69 @@ centre, and the management ring and the test pins are on the west edge.
 
 Ports, packets and registers are given in the Caliban-DSK interface
 document, and the floorplan is derived in the Caliban-DSK flow notes. The
-figures below come from the release build, a ``make signoff`` of commit
-``5c9702e`` from a clean checkout with the release bars applied
-(``SIGNOFF_OPTIONS=--release``). It synthesizes and lays out both levels,
-signs off the partition and then the top, and collects the hand-off views.
-Its RTL is that of the freeze (``18122d6``) with one later change to the
-pointer engine (commit ``53b3872``): the count of a member admitted by a
+RTL is that of the freeze (``18122d6``) with one later change to the
+pointer engine (commit ``53b3872``). The count of a member admitted by a
 commit is judged while the switch flag is set, and its over flag holds until
 the member's next release or prime, so an admission that leads the group by
 more than the store holds drops the group before the switch strobe
-(specification, Sections 5.1 and 5.2). Each figure names the run that
-produced it, and the runs are those of Table 1.
+(specification, Sections 5.1 and 5.2).
 
-.. table:: Table 1. Runs that give the figures
+This document gives what every release shares. The outline, pins, grid
+above M6, bumps, reserved tracks, clocks, modes, budgets, resets and
+bring-up are the same in each release, and Sections 2 to 8 describe them as
+the current release has them. The figures that a build measures are given
+in Section 10, for the current release. Its tables
+are written by ``scripts/release_figures.py`` from the sign-off reports and
+check logs of the release build and are not edited by hand, and Table 10.1
+gives the figures that changed between releases.
 
-   =======================================  ===============================================================================================  =======================================================
-   run                                      content                                                                                          result
-   =======================================  ===============================================================================================  =======================================================
-   flow of the release build, partition     layout flow of ``deskew_lane`` to routed DEF, GDS and views                                      setup +116.7 ps, hold +11.6 ps, 0 router violations
-   flow of the release build, top           layout flow of ``caliban_dsk`` with three ECO rounds, to routed DEF, GDS and views               setup +2.4 ps, hold +19.4 ps, 0 router violations
-   release build, sign-off ``deskew_lane``  whole sign-off run of the partition with the release bars                                        SIGNOFF PASS, 29 checks passed
-   release build, sign-off ``caliban_dsk``  whole sign-off run of the top with the release bars                                              first run FAIL on the record only; second PASS, 31 passed
-   release build, ``flat-timing``           both routed levels linked as one, with both levels' parasitics                                   pass at SS and FF
-   release build, ``check-models``          the top's SS and FF Liberty models against the routed top                                        pass, 12,626 arcs at each corner, 0 misses
-   release build, ``check-rules``           reserved tracks, padding and clock layers on both final DEFs, reserved tracks in both abstracts  partition 6 of 6 and top 9 of 9 passed
-   release build, ``check-scan``            scan shift through every chain of the routed netlists                                            4 of 4 and 16 of 16 chains
-   release build, ``check-reset-x``         control outputs known after reset, synthesized and stitched netlists                             pass at both levels
-   =======================================  ===============================================================================================  =======================================================
+1.1 Releases
+------------
 
-The flow results are the final stage summaries of each level, and the own
-checks are those that the release build ran after both sign-off runs. The
-top's sign-off failed one check, the record, which compares each figure with
-the one that the sign-off record holds for the top. The top's cell area of
-9,854.0 um2 lies outside the tolerance of 186 um2 around the 9,324.7 um2
-recorded there. Every other check of both levels passed. After a run of
-its own wrote the build's figures into the record (commit ``0e6c0dc``), a
-second release run of the top on the same build gave SIGNOFF PASS.
+A release is one ``make signoff`` of a commit from a clean checkout with the
+release bars applied (``SIGNOFF_OPTIONS=--release``). The one command
+synthesizes and lays out both levels, signs off the partition and then the
+top, runs the project's own checks and collects the hand-off views. Table 1
+gives the runs of that build and the tables of Section 10 that hold their
+figures.
 
-One ``make signoff`` of commit ``fb88899``, from a clean checkout with an
-empty build folder and the release bars applied, then built the same
-layout again, at the same pinned thread count, and gave SIGNOFF PASS for
-both levels in that one run, with every own check passing and every
-figure equal to the release build's (runs/one_build.rst). The figures below
-therefore hold for both builds of release 1.0.
+.. table:: Table 1. Runs of a release build
 
-Release 1.1, one ``make signoff`` of commit ``125d9ab`` from a clean
-checkout with the release bars applied (runs/one_build_m3_grid.rst),
-changes the top's layout only. The top's own cells take their supply from
-M3 straps with M5 straps over them, a pair every 5.4 um in the strips and
-channels and every 2.7 um in the centre, in place of the M5 straps alone of
-Table 9. The first word stage of each partition stands in eight rows over
-the partition's pins, the top is placed at a density of 0.45, and the ECO
-stage moves a clock gate whose registers come late beside the buffer that
-it drives. The outline, pins, M6 to M9 grid, bumps, reserved tracks, modes,
-budgets and the partition are unchanged. The hand-off views of release 1.1
-are those of that build. The figures of the top's layout that differ in
-release 1.1 are given in Table 1a, and replace those of the tables and
-sections named in it. The other figures of this document follow from the
-floorplan, the grid above M6, the partition, the RTL and the constraints,
-which release 1.1 leaves as they were, and were not read again. The figures
-of Table 1a come from the sign-off reports of that build (power,
-drop, clocks, and the worst path of each port group in the timing reports
-of each corner), its flat timing check, its model check, the SS model of
-its hand-off views and its placement log. In release
-1.1 the timing reports list the worst paths of every group, so the member
-inputs at SS and their hold slack are given there too.
+   ============================  ===============================================================================================  =============================================
+   run                           content                                                                                          figures
+   ============================  ===============================================================================================  =============================================
+   layout flow, ``deskew_lane``  layout flow of the partition to routed DEF, GDS and views                                        Table 10.10
+   layout flow, ``caliban_dsk``  layout flow of the top with three ECO rounds, to routed DEF, GDS and views                       Table 10.10
+   sign-off ``deskew_lane``      whole sign-off run of the partition with the release bars                                        Tables 10.2 to 10.8, 10.11 to 10.16 and 10.22
+   sign-off ``caliban_dsk``      whole sign-off run of the top with the release bars                                              Tables 10.2 to 10.8, 10.11 to 10.16 and 10.22
+   ``flat-timing``               both routed levels linked as one, with both levels' parasitics, at SS and FF                     Table 10.9
+   ``check-targets``             utilization, channels and SLVT share on both final DEFs                                          Table 10.6
+   ``check-rules``               reserved tracks, padding and clock layers on both final DEFs, reserved tracks in both abstracts  Table 10.17
+   ``check-models``              the top's SS and FF Liberty models against the routed top                                        Table 10.18
+   ``check-scan``                scan shift through every chain of the routed netlists                                            Tables 10.20 and 10.21
+   ``check-reset-x``             control outputs known after reset, synthesized and stitched netlists                             Table 10.21
+   ``equivalence``               routed netlists of both levels against the RTL                                                   Table 10.21
+   ``handoff``                   hand-off views of both levels with their manifest                                                Tables 10.4 and 10.19
+   ============================  ===============================================================================================  =============================================
 
-.. table:: Table 1a. Figures of release 1.1 that differ from release 1.0
+Table 1a gives what each release changed in the design and its flow, and
+the run record of its build.
 
-   ===============================================================  ========================  ========================  =============================================
-   figure                                                           release 1.0               release 1.1               table of release 1.0
-   ===============================================================  ========================  ========================  =============================================
-   top's own placed cells                                           74,959                    73,308                    Table 2
-   top, global-route overflow where detailed routing starts         1,517 tracks              190 tracks                none
-   top's static drop, VDD                                           1.43% (9.99 mV)           1.43% (10 mV)             Table 11
-   top's static drop, VSS                                           1.92% (13.4 mV)           1.72% (12.0 mV)           Table 11
-   worst place of the top's VDD drop                                (646.569, 162.540)        (649.998, 155.520)        Table 11
-   worst place of the top's VSS drop                                (101.655, 1.890)          (105.705, 3.510)          Table 11
-   both levels, VDD and VSS                                         2.33%, 2.79%              2.33%, 2.60%              Table 11
-   block, total power at TT                                         367.9 mW                  367.8 mW                  Table 12
-   top's own cells                                                  64.1 mW                   64.0 mW                   Table 12
-   ``clk`` insertion delay, SS and FF                               563.4 to 664.2 ps,        577.4 to 689.7 ps,        Table 14
-                                                                    340.7 to 395.8 ps         346.5 to 416.5 ps
-   skew across the hierarchy, SS and FF (limit 120 ps)              100.7 ps, 55.1 ps         112.3 ps, 70.0 ps         Table 14
-   ``clk`` mean arrival, SS / TT / FF                               597.0 / 446.3 / 359.8 ps  627.7 / 471.3 / 381.8 ps  Table 14
-   ``clk`` port register farthest from the mean, SS / TT / FF       23.5 / 17.2 / 14.2 ps     26.1 / 20.9 / 17.3 ps     Table 14
-   worst clock-pin slew at TT (limit 60 ps)                         37.1 ps                   37.9 ps                   Table 14
-   ``cfg_clk`` mean arrival, SS / TT / FF                           511.3 / 386.6 / 313.9 ps  476.0 / 359.9 / 292.3 ps  Table 15
-   ``cfg_clk`` port register farthest from the mean, SS / TT / FF   4.5 / 4.6 / 4.8 ps        22.1 / 15.9 / 13.7 ps     Table 15
-   ``member_*`` setup slack, SS / TT / FF                           not measured / +138.8 /   +86.6 / +181.9 / +230.5   Table 17
-                                                                    +201.5
-   ``member_*`` hold slack, SS / TT / FF                            not measured              +62.0 / +32.4 / +17.0     Table 17
-   ``slice_*`` setup slack, SS / TT / FF                            +137.4 / +205.2 / +241.6  +95.1 / +172.9 / +217.5   Table 17
-   ``slice_*`` hold slack, SS / TT / FF                             +99.4 / +67.0 / +48.0     +106.7 / +74.2 / +55.0    Table 17
-   ``cfg_in_*`` setup slack, SS / TT / FF                           +633.2 / +804.4 / +893.1  +584.3 / +777.1 / +881.4  Table 17
-   ``cfg_out_*`` setup slack, SS / TT / FF                          +612.3 / +783.0 / +879.5  +419.0 / +665.0 / +804.2  Table 17
-   ``rst_n`` setup slack, SS / TT / FF                              not measured / +635.2 /   +613.6 / +642.7 / +658.4  Table 17
-                                                                    +653.9
-   ``cfg_rst_n`` setup slack, SS / TT / FF                          +478.5 / +547.5 / +583.2  +498.3 / +565.2 / +601.6  Table 17
-   shift mode, worst setup at SS                                    +4,471.5 ps               +4,486.2 ps               Table 17
-   top, all paths, setup (SS) and hold (FF)                         +5.1 ps, +17.2 ps         +2.0 ps, +17.0 ps         Table 18
-   both levels flat, SS, setup and hold                             +2.4 ps, +26.8 ps         +6.0 ps, +27.8 ps         Table 18
-   both levels flat, FF, setup and hold                             +204.6 ps, +11.6 ps       +203.2 ps, +7.8 ps        Table 18
-   largest model difference at SS and FF                            0.94 ps, 0.96 ps          0.84 ps, 1.07 ps          Section 2.4
-   ``member_data`` input capacitance at SS                          0.60 to 1.09 fF           0.60 to 1.16 fF           Table 8
-   ``member_valid``, ``member_frame_start``, ``member_marker``      0.63 to 0.96 fF           0.67 to 1.02 fF           Table 8
-   ``clk``, ``rst_n`` input capacitance at SS                       1.32 fF, 0.73 fF          2.00 fF, 0.68 fF          Table 8
-   ``cfg_clk``, ``cfg_rst_n`` input capacitance at SS               4.65 fF, 0.82 fF          3.37 fF, 0.73 fF          Table 8
-   ``cfg_in_data`` input capacitance at SS                          0.70 to 10.96 fF          0.76 to 10.95 fF          Table 8
-   ``cfg_in_start``, ``cfg_in_valid`` input capacitance at SS       1.91 fF, 2.50 fF          9.70 fF, 7.16 fF          Table 8
-   ``scan_en``, ``test_mode`` input capacitance at SS               1.08 fF, 6.45 fF          1.00 fF, 7.85 fF          Table 8
-   ``scan_in`` input capacitance at SS                              0.72 to 0.75 fF           0.69 to 0.73 fF           Table 8
-   scan chain 4, top flops and length                               560, 3,145, inverted      561, 3,146, not inverted  Table 20
-   scan chain 5, top flops and length                               683, 3,268, not inverted  682, 3,267, inverted      Table 20
-   scan chain 6, top flops and length                               718, 3,303, inverted      717, 3,302, not inverted  Table 20
-   scan chain 13, length                                            799, inverted             800, not inverted         Table 20
-   ===============================================================  ========================  ========================  =============================================
+.. table:: Table 1a. Releases
+
+   =======  ==========================================================================================  ==============================================
+   release  change                                                                                      run record
+   =======  ==========================================================================================  ==============================================
+   1.0      First release of both levels. The top's first sign-off run failed only its record, and a    Release build from a clean checkout, and Both
+            second run on the same build passed.                                                        levels signed off by one ``make signoff``
+   1.1      The top's layout only. M3 straps stand under its M5 straps, the first word stage of each    Release 1.1 signed off by one ``make signoff``
+            partition stands in eight rows over its pins, the top is placed at a density of 0.45, and
+            the ECO moves a late clock gate beside the buffer that it drives.
+   1.2      The layout flow as changed after release 1.1, in its hold margins and hold repair, the      none yet
+            order in which constraints and parasitics are read, top scan chains in runs of up to 32
+            flops, a ``BUFx4`` at each partition clock pin, late gated clock branches, the ECO's clock
+            rerouting and setup repair, and a band for the middle transport stages.
+   =======  ==========================================================================================  ==============================================
 
 2. Outline and placement
 ========================
@@ -145,23 +92,23 @@ inputs at SS and their hold slack are given there too.
 2.1 Outline
 -----------
 
-The outline of each level is given in Table 2. Both levels were built at the
-outline goals that the sign-off limits lock.
+The outline of each level is given in Table 2. Both levels are built at the
+outline goals that the sign-off limits lock, and the floorplan of each level
+sets its die, core and rows. The cells and utilization that each release
+measures are given in Tables 10.5 and 10.6.
 
 .. table:: Table 2. Outline
 
-   ============  ======================  =======================  =======================================
-   quantity      ``deskew_lane``         ``caliban_dsk``          run
-   ============  ======================  =======================  =======================================
-   outline goal  132.624 x 91.008 um     1,307.232 x 163.392 um   sign-off limits
-   die           132.624 x 91.008 um     1,307.232 x 163.392 um   flow of the release build
-   die area      12,069.8 um2            213,591.3 um2            release build, sign-off of each level
-   core          130.464 x 89.640 um     1,305.072 x 162.000 um   release build, sign-off of each level
-   core origin   (1.080, 0.810) um       (1.080, 0.810) um        flow of the release build
-   rows          0.27 um, site 0.054 um  0.27 um, site 0.054 um   flow of the release build
-   placed cells  9,621                   74,959 of the top's own  release build, sign-off of each level
-   utilization   61.5% (goal 62%)        no goal                  release build, sign-off ``deskew_lane``
-   ============  ======================  =======================  =======================================
+   ============  ======================  ======================  ===============================
+   quantity      ``deskew_lane``         ``caliban_dsk``         source
+   ============  ======================  ======================  ===============================
+   outline goal  132.624 x 91.008 um     1,307.232 x 163.392 um  sign-off limits
+   die           132.624 x 91.008 um     1,307.232 x 163.392 um  floorplan
+   core          130.464 x 89.640 um     1,305.072 x 162.000 um  floorplan
+   core origin   (1.080, 0.810) um       (1.080, 0.810) um       floorplan
+   rows          0.27 um, site 0.054 um  0.27 um, site 0.054 um  floorplan
+   utilization   goal 62%                no goal                 specification
+   ============  ======================  ======================  ===============================
 
 The origin of the block is the south-west corner of its die, and every
 coordinate in this document is in um from it, x to the east and y to the
@@ -191,8 +138,7 @@ Table 3 gives what lies on each edge of the slot.
 
 The partitions stand in one row 5.184 um above the south edge, four on each
 side of a centre 172.8 um wide, with channels of 10.8 um between them.
-Table 4 gives the place of each partition, read from the final DEF of the
-flow of the release build.
+Table 4 gives the place of each partition, read from the top's final DEF.
 
 .. table:: Table 4. Partitions in the top
 
@@ -226,10 +172,8 @@ with a manifest (``manifest.toml``). The manifest lists every file with its
 kind, corners, size and SHA-256, and gives the commit of the build, whether
 its worktree was clean, the verdict line of each level's rule report, and
 each level's last sign-off verdict with whether every file that the sign-off
-read is still unchanged. A rule miss is handed off as reported. In the
-release build the manifest gives the partition's verdict as PASS (release)
-and, after the second run of the top, the top's as PASS (release), and
-every file that either sign-off read is unchanged.
+read is still unchanged. A rule miss is handed off as reported. Table 10.4
+gives what the manifest of the release build states.
 
 Both abstracts leave every reserved track of Section 5 open. The wire-wide
 markers that keep each level's own router off those tracks stand in the
@@ -241,18 +185,17 @@ reserved M7 track, which run from edge to edge, and a band of 0.3 um along
 the edge on M4 and M5, where the pins are. Its M9 supply pins stay as drawn.
 The partition's abstract keeps its M6 shapes and the edge band of M5 as
 drawn, and covers the rest of M5 and all of M1 to M4. The rule check reads
-each abstract and found no shape on a reserved track: 0 of the 285 reserved
-M6 tracks blocked in the partition's abstract, and 0 of 285 on M6 and 0 of
-5,107 on M7 in the top's (release build, ``check-rules``).
+each abstract and counts the reserved tracks that a shape blocks, 285 on M6
+in the partition's abstract and 285 on M6 and 5,107 on M7 in the top's.
+Table 10.17 gives what it found.
 
 The top's SS and FF Liberty models were compared with the routed top, timed
 with its own parasitics and the partition's model of the same corner
-(release build, ``check-models``). The check takes setup and hold at the
-member and configuration inputs and clock to output at the slice and
-configuration outputs, and passes an arc whose model value lies within 2% or
-2 ps of the layout's. Every one of the 12,626 arcs passed at each corner.
-The largest difference was 0.94 ps at SS (slice outputs) and 0.96 ps at FF
-(configuration outputs). The TT model was not checked.
+(``check-models``). The check takes setup and hold at the member and
+configuration inputs and clock to output at the slice and configuration
+outputs, and passes an arc whose model value lies within 2% or 2 ps of the
+layout's. Table 10.18 gives the arcs and the largest difference of each
+group. The TT model is not checked.
 
 3. Pins
 =======
@@ -264,8 +207,8 @@ Every signal pin is a rectangle at the die edge. A pin on M5 is 0.024 um
 wide and reaches 0.084 um into the die, and a pin on M4 is 0.024 um high and
 reaches 0.084 um in. Pin centres lie on the routing tracks of their layer,
 which start at 0.012 um with a pitch of 0.048 um on both M4 and M5. Table 5
-gives the pin map by edge, read from the PINS section of the final DEF of
-the flow of the release build. X_m is the origin of partition m (Table 4),
+gives the pin map by edge, read from the PINS section of the top's final
+DEF. X_m is the origin of partition m (Table 4),
 and each member pin lies straight under the partition pin that it feeds.
 
 .. table:: Table 5. Pin map
@@ -312,8 +255,8 @@ the 104 west pins.
 3.2 Supply pins
 ---------------
 
-The supply pins are the block's M9 straps. Table 7 gives them from the final
-DEF of the flow of the release build.
+The supply pins are the block's M9 straps. Table 7 gives them from the top's
+final DEF.
 
 .. table:: Table 7. Supply pins
 
@@ -327,27 +270,19 @@ DEF of the flow of the release build.
 3.3 Pin loads
 -------------
 
-The sign-off timed every input as driven by a ``BUFx2_ASAP7_75t_L`` and
-every output into 3.0 fF. Table 8 gives the capacitance of the inputs, read
-from the SS Liberty model of the hand-off views of the release build. The
-output drive is given by the same models.
+The sign-off times every input as driven by a ``BUFx2_ASAP7_75t_L`` and
+every output into a load, as Table 8 gives them. The capacitance of each
+input in the SS Liberty model of the release build's views is given in
+Table 10.19, and the output drive in the same models.
 
-.. table:: Table 8. Input pin capacitance at SS
+.. table:: Table 8. Pin loads of the sign-off
 
-   ===========================================================  ================  ===================================
-   pins                                                         capacitance       run
-   ===========================================================  ================  ===================================
-   ``member_data``                                              0.60 to 1.09 fF   hand-off views of the release build
-   ``member_valid``, ``member_frame_start``, ``member_marker``  0.63 to 0.96 fF   hand-off views of the release build
-   ``clk``                                                      1.32 fF           hand-off views of the release build
-   ``rst_n``                                                    0.73 fF           hand-off views of the release build
-   ``cfg_clk``                                                  4.65 fF           hand-off views of the release build
-   ``cfg_rst_n``                                                0.82 fF           hand-off views of the release build
-   ``cfg_in_data``                                              0.70 to 10.96 fF  hand-off views of the release build
-   ``cfg_in_start``, ``cfg_in_valid``                           1.91 and 2.50 fF  hand-off views of the release build
-   ``scan_en``, ``test_mode``                                   1.08 and 6.45 fF  hand-off views of the release build
-   ``scan_in``                                                  0.72 to 0.75 fF   hand-off views of the release build
-   ===========================================================  ================  ===================================
+   =========================  ==========================  ===============================
+   level                      driver of every input       load on every output
+   =========================  ==========================  ===============================
+   ``caliban_dsk``            ``BUFx2_ASAP7_75t_L``       3.0 fF
+   ``deskew_lane``            ``BUFx2_ASAP7_75t_L``       2.0 fF
+   =========================  ==========================  ===============================
 
 4. Supply
 =========
@@ -357,9 +292,9 @@ output drive is given by the same models.
 
 The block is fed from bumps on its M9 mesh, and each partition is fed at its
 M6 supply pins, where the top's M7 straps cross them. Table 9 gives the
-grids of both levels, from their grid scripts and the final DEFs of the
-flow of the release build. One-track straps are 0.032 um wide,
-and track numbers count from track 0 of each level's own grid.
+grids of both levels, from their grid scripts (flow notes, Section 5).
+One-track straps are 0.032 um wide, and track numbers count from track 0 of
+each level's own grid.
 
 .. table:: Table 9. Power grid
 
@@ -370,8 +305,10 @@ and track numbers count from track 0 of each level's own grid.
    top        M8       horizontal  1.44 um      5.04 um                VDD y = 2.676, VSS y = 5.156, 32 each             11 onto M7 (0.12 um)
    top        M7       vertical    one track    5.12 um (80 tracks)    VSS track 4n+1, VDD 4n+3, outside the partitions  one onto M6
    top        M7       vertical    one track    2.56 um (40 tracks)    over each partition, VDD 22 tracks east of VSS    one onto each partition pin
-   top        M6       horizontal  one track    2.56 um (40 tracks)    VSS track 5n+2, VDD 5n+5, outside the partitions  one onto M5
-   top        M5       vertical    0.12 um      5.4 um                 top cells, cut back 0.5 um from the partitions    onto the M2 rails
+   top        M6       horizontal  one track    2.56 um (40 tracks)    VSS track 5n+2, VDD 5n+5, outside the partitions  a V5 to V3 stack onto M5 and M3
+   top        M5       vertical    0.12 um      as M3                  over each M3 strap                                the stacks under the M6 straps
+   top        M3       vertical    one track    5.4 um, centre 2.7 um  VDD 6 tracks east of VSS, top cells, cut back     onto every M2 rail
+                                                                       0.5 um from the partitions
    partition  M6       horizontal  one track    5.44 um (85 tracks)    VSS track 5n+1, VDD 5n+4                          one onto M5
    partition  M6 pins  horizontal  0.4 um long  2.56 um along a strap  VDD 1.408 um east of VSS, 816 per rail
    partition  M5       vertical    0.12 um      5.4 um                 also over the SRAMs' M4 supply pins               onto the M2 rails and SRAM pins
@@ -390,21 +327,21 @@ are summarized in Table 10.
 
 .. table:: Table 10. Feed points of the IR-drop analysis
 
-   =========================  ==================  ==================  ==============================================
-   quantity                   VDD                 VSS                 run
-   =========================  ==================  ==================  ==============================================
-   bump size                  16 um               16 um               power sources of the flow of the release build
-   bump grid                  50.4 um             50.4 um             power sources of the flow of the release build
-   first bump centre          (25.2, 25.2) um     (50.4, 50.4) um     power sources of the flow of the release build
-   bumps over the die         78 (26 by 3)        75 (25 by 3)        power sources of the flow of the release build
-   feed points on M9          390                 375                 release build, sign-off ``caliban_dsk``
-   supply at the feed points  0.70 V, ideal       0 V, ideal          release build, sign-off ``caliban_dsk``
-   partition feed             816 M6 pins, ideal  816 M6 pins, ideal  release build, sign-off ``deskew_lane``
-   =========================  ==================  ==================  ==============================================
+   =========================  ==================  ==================  ====================================================
+   quantity                   VDD                 VSS                 source
+   =========================  ==================  ==================  ====================================================
+   bump size                  16 um               16 um               sign-off power sources of the top
+   bump grid                  50.4 um             50.4 um             sign-off power sources of the top
+   first bump centre          (25.2, 25.2) um     (50.4, 50.4) um     sign-off power sources of the top
+   bumps over the die         78 (26 by 3)        75 (25 by 3)        sign-off power sources of the top
+   feed points on M9          390                 375                 sign-off power sources of the top
+   supply at the feed points  0.70 V, ideal       0 V, ideal          sign-off of ``caliban_dsk``, notes in Table 10.22
+   partition feed             816 M6 pins, ideal  816 M6 pins, ideal  sign-off of ``deskew_lane``, notes in Table 10.22
+   =========================  ==================  ==================  ====================================================
 
 The analysis assumes bumps at exactly these places. A chip bump map that
 places them elsewhere over the slot is not covered by the figures of
-Table 11, and neither is any resistance of the package or of the chip's
+Table 10.15, and neither is any resistance of the package or of the chip's
 layers above M9. The top's drop must then be analysed again.
 
 4.3 Drop
@@ -412,43 +349,60 @@ layers above M9. The top's drop must then be analysed again.
 
 The static drop limit of 3% of the supply per rail is shared as 1% inside
 the partition and 2% in the top (specification, Section 9), since the drops
-of the two levels add. Table 11 gives the measured drops.
+of the two levels add. Table 11 gives the budgets and what each analysis
+counts. The measured drop of each rail at each level and their sum are
+given in Table 10.15.
 
-.. table:: Table 11. Static IR drop
+.. table:: Table 11. Static IR drop budgets
 
-   ============  ======  ===============  ===============  =========================================================================================================================  =======================================
-   level         budget  VDD              VSS              worst place (um)                                                                                                           run
-   ============  ======  ===============  ===============  =========================================================================================================================  =======================================
-   partition     1%      0.90% (6.29 mV)  0.88% (6.13 mV)  VDD at SRAM ``u_bank_even_low`` (9.440, 45.456), VSS at SRAM ``u_bank_odd_high`` (123.184, 45.456), partition coordinates  release build, sign-off ``deskew_lane``
-   top           2%      1.43% (9.99 mV)  1.92% (13.4 mV)  VDD at (646.569, 162.540) over the centre, VSS at (101.655, 1.890) in the south strip                                      release build, sign-off ``caliban_dsk``
-   both levels   3%      2.33%            2.79%                                                                                                                                       sum of the two rows above
-   dynamic drop          not measured     not measured
-   ============  ======  ===============  ===============  =========================================================================================================================  =======================================
+   ============  ======  ========================================================================  ================================
+   level         budget  currents                                                                  supply
+   ============  ======  ========================================================================  ================================
+   partition     1%      its own cells and its four SRAMs at the power of Table 10.14              816 M6 pins per rail, ideal
+   top           2%      its own cells, and each partition at the total of its own run             the M9 feed points of Table 10
+   both levels   3%      sum of the two rows above
+   ============  ======  ========================================================================  ================================
+
+The analysis is static. Dynamic drop is not analysed.
 
 4.4 Power
 ---------
 
-The power of the block at the workload is given in Table 12. It was computed
-at TT from the activity of the testbench's ``workload`` run, with eight
-members at 15 words in 16 cycles, ``clk`` at 0.709 ns and ``cfg_clk`` at
-2.5 ns. Each partition counts in the top with the power of its own run.
+The power of the block is computed at TT from the activity of the
+testbench's ``workload`` run, with the conditions of Table 12. Each
+partition counts in the top with the total power of its own sign-off run.
+The measured power of each level is given in Table 10.13.
 
-.. table:: Table 12. Power at the workload
+.. table:: Table 12. Conditions of the power analysis
 
-   ===========================  ===========================================================  =======================================
-   figure                       value                                                        run
-   ===========================  ===========================================================  =======================================
-   block, total at TT           367.9 mW                                                     release build, sign-off ``caliban_dsk``
-   eight partitions             303.9 mW (8 x 37.98 mW)                                      release build, sign-off ``deskew_lane``
-   top's own cells              64.1 mW (clock 7.5, sequential 16.1, combinational 40.5 mW)  release build, sign-off ``caliban_dsk``
-   one partition                37.98 mW                                                     release build, sign-off ``deskew_lane``
-   four SRAMs of one partition  29.99 mW                                                     release build, sign-off ``deskew_lane``
-   leakage, top's own cells     0.11 mW                                                      release build, sign-off ``caliban_dsk``
-   leakage, one partition       0.53 mW                                                      release build, sign-off ``deskew_lane``
-   workload energy              2,238.4 nJ in 6,084.12 ns                                    release build, sign-off ``caliban_dsk``
-   power at SS and FF           not measured
-   peak supply current          not measured
-   ===========================  ===========================================================  =======================================
+   ====================  ===============================================================
+   condition             value
+   ====================  ===============================================================
+   corner                TT, with the parasitics extracted by the sign-off
+   workload              eight members at 15 words in 16 cycles
+   clocks                ``clk`` at 0.709 ns, ``cfg_clk`` at 2.5 ns
+   each partition        the total power of the partition's own sign-off run
+   each SRAM             its Liberty power on the workload, and 3.5 mW added
+   power at SS and FF    not analysed
+   peak supply current   not analysed
+   ====================  ===============================================================
+
+The SRAM's power is made in the partition's sign-off. The sign-off computes
+the partition's power from the activity of the workload and takes each
+SRAM's internal, switching and leakage power from the SRAM's Liberty model,
+as for any cell. To each SRAM it
+then adds the 3.5 mW per macro that the partition's sign-off limits set for
+``fakeram_256x128`` (``power.macro_mw``), the figure that the specification
+gives for each SRAM macro in its IR-drop budget (Section 9). The sum counts
+in the partition's total power, in its macro power, which is the figure of
+the four SRAMs together, and in the currents of its IR-drop analysis. The
+partition's report gives only the macro power of the four SRAMs, and its
+power check notes that the SRAM's power is only what Liberty and the limits
+state, so that power and IR drop are estimates. The Liberty share of each
+SRAM stands in the sign-off's table of instance power, from which Table
+10.14 gives both shares and their sum. The top's limits add no power to any
+macro. Its power check notes that each partition counts with the power of
+its own run, which holds the four SRAMs with their added 3.5 mW.
 
 5. Reserved tracks
 ==================
@@ -468,9 +422,9 @@ traced by the rule check.
    =====  =========  ================  ============  ========  =====  ==============================================  ==========================================
    layer  level      tracks            origin        pitch     count  extent                                          run
    =====  =========  ================  ============  ========  =====  ==============================================  ==========================================
-   M6     partition  5n of 1,422       y = 0.016 um  0.320 um  285    x = 0 to 132.624 um                             flow of the release build, ``check-rules``
-   M6     top        81 + 5n of 2,553  y = 5.200 um  0.320 um  285    y = 5.200 to 96.080 um, x = 0 to 1,307.232 um   flow of the release build, ``check-rules``
-   M7     top        4n of 20,426      x = 0.016 um  0.256 um  5,107  x = 0.016 to 1,307.152 um, y = 0 to 163.392 um  flow of the release build, ``check-rules``
+   M6     partition  5n of 1,422       y = 0.016 um  0.320 um  285    x = 0 to 132.624 um                             final DEFs, ``check-rules``
+   M6     top        81 + 5n of 2,553  y = 5.200 um  0.320 um  285    y = 5.200 to 96.080 um, x = 0 to 1,307.232 um   final DEFs, ``check-rules``
+   M7     top        4n of 20,426      x = 0.016 um  0.256 um  5,107  x = 0.016 to 1,307.152 um, y = 0 to 163.392 um  final DEFs, ``check-rules``
    =====  =========  ================  ============  ========  =====  ==============================================  ==========================================
 
 The M6 tracks of both levels start at 0.016 um with a pitch of 0.064 um in
@@ -486,11 +440,11 @@ carry the supply mesh and have no reserved track.
 
 The reserved tracks are for chip nets that cross the block, on M6 from west
 to east across the partition row and on M7 from south to north over the
-whole die. No block net, strap or partition shape lies on them. On the
-final DEFs of the flow of the release build the rule check found none of the
-5,107 M7 tracks blocked, traced each of the 285 M6 tracks from the west edge
-to the east edge with none blocked, and found none of the partition's 285
-tracks blocked. Neither hand-off abstract blocks any of them.
+whole die. No block net, strap or partition shape may lie on them. The rule
+check looks for a blocked track among the 5,107 M7 tracks and the
+partition's 285 M6 tracks on the final DEFs, traces each of the 285 M6
+tracks of the top from the west edge to the east edge, and reads both
+hand-off abstracts. Table 10.17 gives what it found in the release build.
 
 The block was extracted and timed with these tracks empty. Chip nets on them
 add coupling to the block's wires on the neighbouring tracks, which no
@@ -506,22 +460,23 @@ tracks open (Section 2.4).
 
 ``clk`` enters on M5 at the middle of the south edge (x = 652.620 um) and is
 buffered to every register and SRAM clock pin of both levels. Table 14 gives
-its figures. The insertion delay and the skew across the hierarchy come from
-the flat timing check, which links both routed levels with their own
-parasitics and counts every register and SRAM clock pin of both levels.
+its period and the limits that the sign-off and the flat timing check apply.
+The insertion delay and the skew across the hierarchy come from the flat
+timing check, which links both routed levels with their own parasitics and
+counts every register and SRAM clock pin of both levels.
 
 .. table:: Table 14. Core clock clk
 
-   ======================================================================  =================  ============  =================  =======================================
-   figure                                                                  SS                 TT            FF                 run
-   ======================================================================  =================  ============  =================  =======================================
-   period, functional mode                                                 709 ps             709 ps        709 ps             constraints
-   insertion delay, 29,169 clock pins of both levels                       563.4 to 664.2 ps  not measured  340.7 to 395.8 ps  release build, ``flat-timing``
-   skew across the hierarchy (limit 120 ps)                                100.7 ps           not measured  55.1 ps            release build, ``flat-timing``
-   mean arrival at the top's 8,457 registers, the port budgets' reference  597.0 ps           446.3 ps      359.8 ps           release build, sign-off ``caliban_dsk``
-   port register farthest from the mean, of 2,067 (limit 35.45 ps)         23.5 ps            17.2 ps       14.2 ps            release build, sign-off ``caliban_dsk``
-   worst clock-pin slew (limit 60 ps)                                      not measured       37.1 ps       not measured       release build, sign-off ``caliban_dsk``
-   ======================================================================  =================  ============  =================  =======================================
+   ======================================================================  ========  ========================  ===========
+   figure                                                                  limit     checked by                measured
+   ======================================================================  ========  ========================  ===========
+   period, functional mode                                                 709 ps    constraints
+   skew across the hierarchy, every clock pin of both levels               120 ps    ``flat-timing``           Table 10.9
+   insertion delay, every clock pin of both levels                         none      ``flat-timing``           Table 10.9
+   mean arrival at the top's 8,457 registers, the port budgets' reference  none      sign-off ``caliban_dsk``  Table 10.11
+   port register farthest from the mean, of 2,067                          35.45 ps  sign-off ``caliban_dsk``  Table 10.11
+   worst clock-pin slew at TT                                              60 ps     sign-off of each level    Table 10.12
+   ======================================================================  ========  ========================  ===========
 
 6.2 Reference of the port budgets
 ---------------------------------
@@ -540,9 +495,9 @@ levels' trees.
 
 The budgets therefore hold as given when the chip's registers that launch
 the member inputs and capture the slice outputs see the ``clk`` edge at the
-mean arrival of Table 14, 597.0 ps after the edge at the block's pin at SS
-(627.7 ps in release 1.1, Table 1a).
-Any skew between the two must be taken from the chip's side of the budget.
+mean arrival of Table 10.11 after the edge at the block's pin. Table 10.1
+gives that arrival at SS in each release. Any skew between the two must be
+taken from the chip's side of the budget.
 The ring ports count in the same way from the mean arrival of ``cfg_clk``
 (Table 15). Every port register of the block stays within 5% of the period
 of the mean at every corner, which the sign-off checks.
@@ -552,18 +507,18 @@ of the mean at every corner, which the sign-off checks.
 
 ``cfg_clk`` enters on M4 at the west edge (y = 7.932 um). It is asynchronous
 to ``clk`` and clocks the ring interface, the settings bank and the status
-mirror. Table 15 gives its figures.
+mirror. Table 15 gives its period and the limit that the sign-off applies.
+Its insertion delay is not measured.
 
 .. table:: Table 15. Configuration clock cfg_clk
 
-   ====================================================================  ============  ============  ============  =======================================
-   figure                                                                SS            TT            FF            run
-   ====================================================================  ============  ============  ============  =======================================
-   period, functional mode                                               2.5 ns        2.5 ns        2.5 ns        constraints
-   insertion delay, every ``cfg_clk`` clock pin                          not measured  not measured  not measured
-   mean arrival at the top's 471 registers, the port budgets' reference  511.3 ps      386.6 ps      313.9 ps      release build, sign-off ``caliban_dsk``
-   port register farthest from the mean, of 68 (limit 125 ps)            4.5 ps        4.6 ps        4.8 ps        release build, sign-off ``caliban_dsk``
-   ====================================================================  ============  ============  ============  =======================================
+   ====================================================================  ========  ========================  ===========
+   figure                                                                limit     checked by                measured
+   ====================================================================  ========  ========================  ===========
+   period, functional mode                                               2.5 ns    constraints
+   mean arrival at the top's 471 registers, the port budgets' reference  none      sign-off ``caliban_dsk``  Table 10.11
+   port register farthest from the mean, of 68                           125 ps    sign-off ``caliban_dsk``  Table 10.11
+   ====================================================================  ========  ========================  ===========
 
 Only the commit, the status mirror and the core-ready level cross between
 the clocks, through two-flop synchronizers. The commit and the mirror are
@@ -599,34 +554,32 @@ shift period.
 7.1 Budgets
 -----------
 
-The port budgets of the specification are given in Table 17 with the worst
-slack on the paths of each port group that the top's sign-off reports give.
-The reports list the worst paths of each clock and of all outputs, so a
-group whose worst path is not among them is marked not measured. Slack is
-in ps.
+The port budgets of the specification are given in Table 17. The top's
+sign-off checks each budget at SS, TT and FF in both modes.
 
-.. table:: Table 17. Port budgets and slack
+.. table:: Table 17. Port budgets
 
-   ======================  ===========  ==========================  ==============================  =======================  =======================================
-   ports                   clock        delay outside (max / min)   setup slack SS / TT / FF        hold slack SS / TT / FF  run
-   ======================  ===========  ==========================  ==============================  =======================  =======================================
-   ``member_*``            ``clk``      input 285 / 0 ps            not measured / +138.8 / +201.5  not measured             release build, sign-off ``caliban_dsk``
-   ``slice_*``             ``clk``      output 320 / 0 ps           +137.4 / +205.2 / +241.6        +99.4 / +67.0 / +48.0    release build, sign-off ``caliban_dsk``
-   ``cfg_in_*``            ``cfg_clk``  input 1,250 / 0 ps          +633.2 / +804.4 / +893.1        not measured             release build, sign-off ``caliban_dsk``
-   ``cfg_out_*``           ``cfg_clk``  output 1,250 / 0 ps         +612.3 / +783.0 / +879.5        not measured             release build, sign-off ``caliban_dsk``
-   ``scan_out[14:0]``      ``clk``      output 50 / 0 ps                                                                     constraints
-   ``scan_out[15]``        ``cfg_clk``  output 50 / 0 ps                                                                     constraints
-   ``rst_n``               none         709 ps, pin to first stage  not measured / +635.2 / +653.9                           release build, sign-off ``caliban_dsk``
-   ``cfg_rst_n``           none         709 ps, pin to first stage  +478.5 / +547.5 / +583.2                                 release build, sign-off ``caliban_dsk``
-   every port, shift mode  both         4,000 / 0 ps                +4,471.5 at SS (``scan_in``)    not measured             release build, sign-off ``caliban_dsk``
-   ======================  ===========  ==========================  ==============================  =======================  =======================================
+   ======================  ===========  ==========================
+   ports                   clock        delay outside (max / min)
+   ======================  ===========  ==========================
+   ``member_*``            ``clk``      input 285 / 0 ps
+   ``slice_*``             ``clk``      output 320 / 0 ps
+   ``cfg_in_*``            ``cfg_clk``  input 1,250 / 0 ps
+   ``cfg_out_*``           ``cfg_clk``  output 1,250 / 0 ps
+   ``scan_out[14:0]``      ``clk``      output 50 / 0 ps
+   ``scan_out[15]``        ``cfg_clk``  output 50 / 0 ps
+   ``rst_n``               none         709 ps, pin to first stage
+   ``cfg_rst_n``           none         709 ps, pin to first stage
+   every port, shift mode  both         4,000 / 0 ps
+   ======================  ===========  ==========================
 
-In release 1.0, at TT and FF the member inputs have the smallest margin of
-any path, 138.8 and 201.5 ps. Their slack at SS lies above the worst setup
-path of the top, +5.1 ps inside the core (Table 18), and was not reported.
-Release 1.1 gives them at every corner (Table 1a). The scan outputs
-keep a token 50 ps in functional mode, since nothing outside reads them
-there, and the scan inputs are held low.
+The sign-off's slack check names the worst path of each kind at each corner,
+inside the block, into an output, and the same for hold, and Table 10.8
+gives them with their start and end. A port group appears there when its
+path is the worst of its kind, and the slack of the other groups is not
+given in this document. The scan outputs keep a token 50 ps in functional
+mode, since nothing outside reads them there, and the scan inputs are held
+low.
 
 7.2 How they were timed
 -----------------------
@@ -637,19 +590,20 @@ hold uncertainty, and 5% early and late derates on cells and nets. Inside
 the top the partitions were timed by their own Liberty models, and the
 partition was signed off on its own against the budgets derived in the flow
 notes, Section 2. The flat timing check then timed both levels as one at SS
-and FF in functional mode. Table 18 gives the overall results.
+and FF in functional mode. Table 18 gives the timing runs and the tables
+that hold their results.
 
-.. table:: Table 18. Overall timing
+.. table:: Table 18. Timing runs
 
-   ================================  ==============  =============  =======================================
-   figure                            setup           hold           run
-   ================================  ==============  =============  =======================================
-   top, all paths, both modes        +5.1 ps (SS)    +17.2 ps (FF)  release build, sign-off ``caliban_dsk``
-   partition, all paths, both modes  +123.0 ps (SS)  +11.6 ps (FF)  release build, sign-off ``deskew_lane``
-   both levels flat, SS              +2.4 ps         +26.8 ps       release build, ``flat-timing``
-   both levels flat, FF              +204.6 ps       +11.6 ps       release build, ``flat-timing``
-   both levels flat, TT              not measured    not measured
-   ================================  ==============  =============  =======================================
+   ================================  ===========  ==========  ========================  ==================
+   paths                             modes        corners     run                       results
+   ================================  ===========  ==========  ========================  ==================
+   top, partitions as models         func, shift  SS, TT, FF  sign-off ``caliban_dsk``  Tables 10.7, 10.8
+   partition                         func, shift  SS, TT, FF  sign-off ``deskew_lane``  Tables 10.7, 10.8
+   both levels flat                  func         SS, FF      ``flat-timing``           Table 10.9
+   both levels, flow's extraction    func         SS, FF      layout flow               Table 10.10
+   both levels flat, TT              not run
+   ================================  ===========  ==========  ========================  ==================
 
 7.3 Modes
 ---------
@@ -681,33 +635,24 @@ to 14 hold top ``clk`` flops only, and chain 15 holds the ``cfg_clk`` flops,
 so that no chain crosses between the clocks. The kit's scan flop has only an
 inverting output, so a chain of odd length delivers its input inverted. The
 first stages of the seven synchronizers are plain flops and lie on no chain.
-Table 20 gives the chains, from the placement logs of the flow of the
-release build, where the chains are stitched. The scan shift check passed
-every chain of both routed netlists, 16 of 16 over 6,810 cycles at the top
-and 4 of 4 over 1,422 cycles in the partition (release build,
-``check-scan``).
+Table 20 gives what each chain holds. The chains are stitched in the
+placement stage of the layout flow, and its log gives their lengths. The
+length of each chain in the release build, and whether its output is
+inverted, are given in Table 10.20 as the scan shift check measured them in
+the routed netlists.
 
 .. table:: Table 20. Scan chains
 
-   ================  ===========  =====================================  ==================  =================
-   chain             clock        contents                               length              output inverted
-   ================  ===========  =====================================  ==================  =================
-   0                 ``clk``      partition 0 (2,585) and 0 top flops    2,585               yes
-   1                 ``clk``      partition 1 (2,585) and 22 top flops   2,607               yes
-   2                 ``clk``      partition 2 (2,585) and 45 top flops   2,630               no
-   3                 ``clk``      partition 3 (2,585) and 72 top flops   2,657               yes
-   4                 ``clk``      partition 4 (2,585) and 560 top flops  3,145               yes
-   5                 ``clk``      partition 5 (2,585) and 683 top flops  3,268               no
-   6                 ``clk``      partition 6 (2,585) and 718 top flops  3,303               yes
-   7                 ``clk``      partition 7 (2,585) and 756 top flops  3,341               yes
-   8 to 12           ``clk``      top flops                              800 each            no
-   13, 14            ``clk``      top flops                              799 each            yes
-   15                ``cfg_clk``  top flops                              467                 yes
-   partition 0 to 3  ``clk``      partition flops                        647, 647, 647, 644  yes, yes, yes, no
-   ================  ===========  =====================================  ==================  =================
+   ================  ===========  ===============================================================
+   chain             clock        contents
+   ================  ===========  ===============================================================
+   0 to 7            ``clk``      the four chains of partition c, then top flops west of it
+   8 to 14           ``clk``      top flops
+   15                ``cfg_clk``  top flops
+   partition 0 to 3  ``clk``      partition flops
+   ================  ===========  ===============================================================
 
-The chains hold 29,601 flops in all. The longest chain takes 3,341 shift
-cycles, 33.4 us at 100 MHz.
+The longest chain sets the shift time, at 10 ns a shift cycle.
 
 8. Reset and bring-up
 =====================
@@ -778,33 +723,36 @@ at most 80 cycles of ``cfg_clk`` after the read that saw the result.
 9.1 Checks
 ----------
 
-Table 22 lists the checks behind the figures of this document and what each
-left out.
+Table 22 lists the checks behind the figures of this document, the runs
+that make them and what each leaves out. Their results in the release build
+are given in Section 10, and the notes of each sign-off check in Table 10.22.
 
-.. table:: Table 22. Checks and what they left out
+.. table:: Table 22. Checks and what they leave out
 
-   ========================================  ===========  ======================================  =====================================  ============================================================================================================================================================
-   check                                     level        result                                  run                                    left out
-   ========================================  ===========  ======================================  =====================================  ============================================================================================================================================================
-   static timing, 2 modes, SS, TT, FF        both         pass                                    release build, sign-off of each level  crosstalk, and separate RC rules for the slow and the fast corner
-   flat timing                               both as one  pass                                    release build, ``flat-timing``         shift mode and the TT corner
-   top models against the routed top         top          12,626 arcs at SS and at FF, 0 misses   release build, ``check-models``        the TT model, and the shift mode
-   slew and load                             both         pass, 13 of 13 at the top               release build, sign-off of each level  fanout, which neither the kit nor the constraints limit
-   static IR drop                            both         pass                                    release build, sign-off of each level  dynamic drop, and an electromigration limit on the currents
-   power                                     both         pass                                    release build, sign-off of each level  SS and FF, and glitch power, since the activity comes from a run without cell delays
-   DRC of the merged GDS                     both         pass                                    release build, sign-off of each level  all windows but 446 of 2,227 at the top and 36 of 140 in the partition, rule classes that stock blocks break too, and the SRAM, which has no layout
-   LVS                                       both         pass                                    release build, sign-off of each level  device extraction, since the kit has no LVS deck (metal is traced to the cell pins), and the inside of the partition at the top
-   antenna                                   both         not run                                 release build, sign-off of each level  all, since the kit has no antenna rules
-   router-rule check                         both         0 violations                            release build, sign-off of each level
-   equivalence, routed netlists against RTL  both         equivalent                              release build, sign-off of each level  ``scan_en`` = 1 and the scan outputs, and 2 of the top's 31,269 compare points (``u_engine.multiframe_words[10]`` and ``[11]``) rest on 20,000 random cycles
-   clock-domain crossings                    both         pass                                    release build, sign-off of each level  the handshakes' behaviour, which the testbench covers, and shift mode
-   reserved tracks and padding               both         pass                                    release build, ``check-rules``
-   reserved tracks in the abstracts          both         0 blocked                               release build, ``check-rules``
-   clock layers                              both         pass                                    release build, ``check-rules``         leaf clock nets, which it reports with no limit
-   scan shift                                both         16 of 16 and 4 of 4 chains              release build, ``check-scan``          capture
-   control outputs known after reset         both         pass                                    release build, ``check-reset-x``
-   release bars of the sign-off              both         pass at both levels                     release build, sign-off of each level
-   ========================================  ===========  ======================================  =====================================  ============================================================================================================================================================
+   ========================================  ===========  ===============================  ========================================================================================================================
+   check                                     level        run                              left out
+   ========================================  ===========  ===============================  ========================================================================================================================
+   static timing, 2 modes, SS, TT, FF        both         sign-off of each level           crosstalk, and separate RC rules for the slow and the fast corner
+   flat timing                               both as one  ``flat-timing``                  shift mode and the TT corner
+   top models against the routed top         top          ``check-models``                 the TT model, and the shift mode
+   slew and load                             both         sign-off of each level           fanout, which neither the kit nor the constraints limit
+   static IR drop                            both         sign-off of each level           dynamic drop, and an electromigration limit on the currents
+   power                                     both         sign-off of each level           SS and FF, and glitch power, since the activity comes from a run without cell delays
+   DRC of the merged GDS                     both         sign-off of each level           the windows that the run does not draw, rule classes that stock blocks break too, and the SRAM, which has no layout
+   LVS                                       both         sign-off of each level           device extraction, since the kit has no LVS deck (metal is traced to the cell pins), and the inside of the partition at the top
+   antenna                                   both         sign-off of each level           all, since the kit has no antenna rules
+   router-rule check                         both         sign-off of each level
+   equivalence, routed netlists against RTL  both         sign-off of each level           ``scan_en`` = 1 and the scan outputs, and the compare points that rest on random cycles, which the notes name
+   equivalence, routed netlists against RTL  both         ``equivalence``                  ``scan_en`` = 1 and ``test_mode`` = 1, and the scan outputs
+   clock-domain crossings                    both         sign-off of each level           the handshakes' behaviour, which the testbench covers, and shift mode
+   utilization, channels and SLVT share      both         ``check-targets``
+   reserved tracks and padding               both         ``check-rules``
+   reserved tracks in the abstracts          both         ``check-rules``
+   clock layers                              both         ``check-rules``                  leaf clock nets, which it reports with no limit
+   scan shift                                both         ``check-scan``                   capture
+   control outputs known after reset         both         ``check-reset-x``
+   release bars of the sign-off              both         sign-off of each level
+   ========================================  ===========  ===============================  ========================================================================================================================
 
 9.2 Estimates
 -------------
@@ -815,17 +763,21 @@ every partition path through an SRAM at SS and FF, in the partition's
 sign-off, in the flat timing of Table 18 and in the partition's timing
 models at those corners, and with those models the top's timing at SS and
 FF and the model check of Section 2.4. They also include the SRAM clock
-pins in the insertion delay and skew of Table 14, and the SRAM power of
-29.99 mW in each partition, which rests on the typical view and on the
+pins in the insertion delay and skew of Table 10.9, and the SRAM power of
+each partition (Table 10.14), which rests on the typical view and on the
 3.5 mW per macro of the partition's sign-off limits. With it the power of
-Table 12 and both drops of Table 11 are estimates too.
+Table 10.13 and both drops of Table 10.15 are estimates too.
 
 The top's sign-off sees each partition through its abstract and its timing
-model. The port slack of Table 17 and the top's results of Table 18 rest on
-the partition's Liberty models, and only the flat figures time both levels
+model. The top's slack in Tables 10.7 and 10.8 rests on the partition's
+Liberty models, and only the flat figures of Table 10.9 time both levels
 from their own netlists and parasitics. The top's IR drop takes each
-partition as 37.98 mW spread over its supply pins and leaves its inside to
-the partition's own analysis, whose drop is added in Table 11. The top's
-power counts each partition with that one figure, the top's LVS and
-router-rule checks stop at the partition's pins, and its DRC includes the
-partition's layout without the SRAM's.
+partition as the total power of the partition's own run, spread over its
+supply pins, and leaves its inside to the partition's own analysis, whose
+drop is added in Table 10.15. The top's power counts each partition with
+that one figure, the top's LVS and router-rule checks stop at the
+partition's pins, and its DRC includes the partition's layout without the
+SRAM's.
+
+.. include:: release_figures.rst
+

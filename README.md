@@ -68,8 +68,11 @@ off and collected the hand-off views of both levels; its
 (release) for each level. Release 1.0 was the one build of commit `fb88899`
 (runs/one_build.rst), with the same partition and the earlier top layout,
 which started detailed routing from 1,517 tracks of overflow. The
-integration notes (doc/integration.rst) give the figures of release 1.0,
-and their Table 1a those of release 1.1 that differ. The pin map, outline,
+integration notes (doc/integration.rst) give what every release shares,
+and their Section 10 the figures of one release build, written by
+`make release-figures RELEASE=... RELEASE_BUILD=...` from its sign-off
+reports and check logs, with the figures that changed between releases in
+its Table 10.1. The pin map, outline,
 supply straps, bumps, reserved tracks, modes and budgets are the same in
 both. Verdicts of release 1.1 under `--release`:
 
