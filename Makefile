@@ -363,7 +363,9 @@ check-census-bad-input:
 
 # RELEASE names the release and RELEASE_BUILD the build that signed it off.
 # The tables go to doc/release_figures.rst, which the integration notes
-# include; nothing is written when an input is missing or not understood.
+# include, and the release's column of the table of changes is kept in
+# doc/release_history.csv for the next release. Nothing is written when an
+# input is missing or not understood.
 RELEASE       ?=
 RELEASE_BUILD ?= $(BUILD)
 
@@ -371,7 +373,7 @@ RELEASE_BUILD ?= $(BUILD)
 
 release-figures:
 	@test -n "$(RELEASE)" || { echo "release-figures: name the release, for example RELEASE=1.2"; exit 1; }
-	python3 scripts/release_figures.py $(RELEASE_BUILD) --release $(RELEASE)
+	python3 scripts/release_figures.py $(RELEASE_BUILD) --release $(RELEASE) --keep
 
 # The bad case lies over a linked copy of a whole build, so that its one
 # defect must stop the script, with the message that the case expects.

@@ -487,6 +487,7 @@ def write(build, release, history):
     document = header(build, release, commit)
     notices = []
     history_table(document, history, values, release, notices)
+    document.values = values
 
     # Verdicts
     document.heading(f"{SECTION}.2 Verdicts", "-")
@@ -689,7 +690,7 @@ def write(build, release, history):
             for note in check.get("notes", [])]
     document.table("Sign-off notes", f"Table {SECTION}.{document.tables + 1} gives the notes of each sign-off check, "
                    "which say what the check left out or assumed.", ["level", "check", "note"], rows)
-    return "\n".join(document.lines).rstrip() + "\n", notices
+    return "\n".join(document.lines).rstrip() + "\n", notices, document.values
 
 
 def main():
@@ -697,6 +698,7 @@ def main():
     parser.add_argument("build", nargs="?", help="build folder of the release")
     parser.add_argument("--release", required=True, help="release name, for example 1.2")
     parser.add_argument("--pending", action="store_true", help="write the table of changes alone, before the build exists")
+    parser.add_argument("--keep", action="store_true", help="also keep this release's column in the release history")
     parser.add_argument("--out", default=str(HERE.parent / "doc" / "release_figures.rst"))
     parser.add_argument("--history", default=str(HERE.parent / "doc" / "release_history.csv"))
     args = parser.parse_args()
@@ -721,11 +723,22 @@ def main():
         print(f"release_figures: {len(build.gaps)} inputs missing or not understood in {args.build}; "
               f"{args.out} was not written", file=sys.stderr)
         return 1
-    text, notices = result
+    text, notices, values = result
     for notice in notices:
         print(f"release_figures: {notice}", file=sys.stderr)
     pathlib.Path(args.out).write_text(text)
     print(f"release_figures: wrote {args.out} from {args.build}, {text.count('.. table::')} tables")
+
+    # The next release's table of changes reads this column from the history.
+    if args.keep:
+        column = f"release {args.release}"
+        for row in history:
+            row[column] = values[row["key"]]
+        with open(args.history, "w", newline="") as handle:
+            writer = csv.DictWriter(handle, fieldnames=list(history[0]), lineterminator="\n")
+            writer.writeheader()
+            writer.writerows(history)
+        print(f"release_figures: kept the column {column} in {args.history}")
     return 0
 
 
