@@ -390,19 +390,21 @@ The measured power of each level is given in Table 10.13.
 The SRAM's power is made in the partition's sign-off. The sign-off computes
 the partition's power from the activity of the workload and takes each
 SRAM's internal, switching and leakage power from the SRAM's Liberty model,
-as for any cell. To each SRAM it
-then adds the 3.5 mW per macro that the partition's sign-off limits set for
-``fakeram_256x128`` (``power.macro_mw``), the figure that the specification
-gives for each SRAM macro in its IR-drop budget (Section 9). The sum counts
-in the partition's total power, in its macro power, which is the figure of
-the four SRAMs together, and in the currents of its IR-drop analysis. The
-partition's report gives only the macro power of the four SRAMs, and its
-power check notes that the SRAM's power is only what Liberty and the limits
-state, so that power and IR drop are estimates. The Liberty share of each
-SRAM stands in the sign-off's table of instance power, from which Table
-10.14 gives both shares and their sum. The top's limits add no power to any
-macro. Its power check notes that each partition counts with the power of
-its own run, which holds the four SRAMs with their added 3.5 mW.
+as for any cell. To each SRAM it then adds the 3.5 mW per macro that the
+partition's sign-off limits set for ``fakeram_256x128``
+(``power.macro_mw``), the figure that the specification gives for each SRAM
+macro in its IR-drop budget (Section 9). The sum counts in the partition's
+total power, in its macro power, which is the figure of the four SRAMs
+together, and in the currents of its IR-drop analysis. In the release 1.1
+build the input of the partition's IR-drop run lists each SRAM at its
+Liberty power plus 3.5 mW, and the macro power of its report is the sum of
+the four. The partition's report gives only that macro power, and its power
+check notes that the SRAM's power is only what Liberty and the limits state,
+so that power and IR drop are estimates. The Liberty share of each SRAM
+stands in the sign-off's table of instance power, from which Table 10.14
+gives both shares and their sum. The top's limits add no power to any macro.
+Its power check notes that each partition counts with the power of its own
+run, which holds the four SRAMs with their added 3.5 mW.
 
 5. Reserved tracks
 ==================
