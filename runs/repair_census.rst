@@ -221,6 +221,16 @@ the hierarchy too, where they had missed by 5.8 ps.
 5. Left open
 ============
 
+- The release build of this layout (runs/one_build_release_1_2.rst) failed
+  the top's static drop on VSS: 2.07% against 2%, at a hold buffer in the
+  south strip under member 0. The member inputs' 5,713 hold buffers stand
+  in that 5.2 um strip and toggle with the data; the partition clock pin
+  buffers, which brought the flat hold at FF from -5.8 to +8.1 ps and the
+  skew across the hierarchy to 82.1 ps, are what raised their number. The
+  record run before the release had not run the IR check. A fix must cut
+  the member inputs' hold padding in the strip or feed the strip better,
+  and is not made.
+
 - The estimates before routing read setup worse than sign-off, by 19 ps
   (placement) and 48 ps (global route) at the median of the near ends, and
   repair on them adds cells: 899 setup repeaters at the tree and about

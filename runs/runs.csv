@@ -71,3 +71,5 @@ top_census_13,caliban_dsk,final,0.8,0.0,7.7,0.0,636,0,9191.7,63935,,,run 10 with
 top_census_14,caliban_dsk,final,1.2,0.0,7.7,0.0,636,0,9191.6,63935,,,run 13 with ECO setup repair allowed to swap pins and rebuild logic; sign-off setup -2.3 ps SS; not taken
 top_census_15,caliban_dsk,final,9.0,0.0,8.1,0.0,91,0,9866.8,67770,,,run 14 with middle stages three quarters of the way to the centre; 7991 hold buffers; not taken (area)
 top_census_16,caliban_dsk,final,6.9,0.0,8.1,0.0,190,0,9089.8,63484,,,run 14 with the control middle stages in a band on the centre's side; 9099 hold buffers; sign-off slack 36 of 36; flat SS +7.8/+21.2 ps FF +220.7/+8.1 ps; skew 82.1 ps SS; first GR 234; layout of release 1.2
+release_1_2_lane,deskew_lane,final,136.6,0.0,5.7,0.0,,0,1467.7,9109,61.0,,one make signoff of be465cc from a clean checkout (99 min with the top); SIGNOFF PASS under --release 29 passed: setup +144.6 ps hold +4.5 ps; IR 0.90% VDD 0.88% VSS; power 37.67 mW
+release_1_2_top,caliban_dsk,final,6.9,0.0,8.1,0.0,190,0,9089.8,63484,,5926,one make signoff of be465cc from a clean checkout; SIGNOFF FAIL under --release 30 passed failed ir (VSS 2.07% against 2% at the member inputs' hold buffers in the south strip); setup +1.6 ps hold +1.0 ps; VDD 1.67%; power 363.8 mW (own 62.4); flat SS +7.8/+21.2 FF +220.7/+8.1 ps; skew 82.1/52.6 ps; every own check passed; first GR 234
