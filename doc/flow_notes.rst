@@ -433,8 +433,8 @@ member inputs (``tools/hooks``). Table 7 gives the margins.
    global route      5 ps         0             hold 6.0 ps (99%)
    ECO, 3 rounds     8 ps         6 ps          hold 3.5 ps, flat member inputs 6 ps; setup 5.9 ps
    ================  ===========  ============  ===========================================
- Fill and
-decap cells of both flavours are placed after routing, and each level's GDS
+
+Fill and decap cells of both flavours are placed after routing, and each level's GDS
 is merged from the routed DEF and the kit's cell layouts, the partition's
 layout included at the top. The SRAM has no layout in the kit.
 

@@ -80,9 +80,9 @@ the run record of its build.
    1.1      The top's layout only. M3 straps stand under its M5 straps, the first word stage of each    Release 1.1 signed off by one ``make signoff``
             partition stands in eight rows over its pins, the top is placed at a density of 0.45, and
             the ECO moves a late clock gate beside the buffer that it drives.
-   1.2      The layout flow as changed after release 1.1, in its hold margins and hold repair, the      none yet
-            order in which constraints and parasitics are read, top scan chains in runs of up to 32
-            flops, a ``BUFx4`` at each partition clock pin, late gated clock branches, the ECO's clock
+   1.2      The layout flow as changed after release 1.1, in its hold margins and hold repair, the      Release 1.2 built by one ``make signoff``; the
+            order in which constraints and parasitics are read, top scan chains in runs of up to 32     top fails its static drop on VSS (2.07%
+            flops, a ``BUFx4`` at each partition clock pin, late gated clock branches, the ECO's clock  against 2%), so 1.2 is not signed off at the top
             rerouting and setup repair, and a band for the middle transport stages.
    =======  ==========================================================================================  ==============================================
 

@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   one_build_release_1_2.rst  Release 1.2 signed off by one make signoff
+   one_build_release_1_2.rst  Release 1.2 built by one make signoff
    ==========================================================================
 
-==================================================
-Release 1.2 signed off by one ``make signoff``
-==================================================
+==============================================
+Release 1.2 built by one ``make signoff``
+==============================================
 
 1. Run
 ======

@@ -142,25 +142,19 @@ timed by the flow's own extraction; sign-off figures come from
 
 .. table:: Table 4. Runs of the top (hold buffers, cell area of the top's own cells, global-route overflow at the first route and where detailed routing starts)
 
-   ======  ================================================  =======  ========  ===========  ===================================
-   run     change against the run before                     hold     area um2  overflow     timing
-   ======  ================================================  =======  ========  ===========  ===================================
-   1.1     release 1.1                                       20,541   9,851.3   209 / 190    sign-off +2.0 / +17.0 ps
-   1       constraints read after parasitics, margins        19,716   10,002.0  1,743 / 1,062  flow +8.1 / +10.1 ps
-           8 / 9 / 10 ps
-   2       no narrow-end padding, scan runs by branch        7,905    8,824.0   1,313 / 768  flow -0.3 / +10.0 ps
-   3       margins 5 / 5 / 5 ps, ECO setup 6 ps              6,911    8,904.0   1,329 / 791  sign-off setup -2.8 ps; flat skew
-                                                                                             172.1 ps SS, hold -5.8 ps FF
-   4       partition clock pin buffers, gate hoist guarded   --       8,677.4   206 / 165    sign-off hold -4.0 ps; flat skew
-           by an estimate                                                                    193.7 ps SS
-   4b      gate hoist judged on the re-estimated tree        10,366   9,166.8   1,237 / 636  sign-off setup -2.3 ps; flat skew
-                                                                                             111.8 ps, hold -1.4 ps FF
-   10      ECO hold margin 8 ps, clock strays in each round  10,682   9,191.6   1,237 / 636  sign-off setup -2.4 ps; flat pass
-   14      ECO setup repair may swap pins and rebuild logic  --       9,191.6   1,237 / 636  sign-off setup -2.3 ps
-   16      control middle stages in a band on the centre's   9,099    9,089.8   234 / 190    sign-off slack 36 of 36; flat SS
-           side of the word region                                                           +7.8 / +21.2 ps, FF +220.7 / +8.1 ps,
-                                                                                             skew 82.1 ps SS
-   ======  ================================================  =======  ========  ===========  ===================================
+   ===  ==============================================================  ======  ========  =============  ======================================================================================
+   run  change against the run before                                   hold    area um2  overflow       timing
+   ===  ==============================================================  ======  ========  =============  ======================================================================================
+   1.1  release 1.1                                                     20,541  9,851.3   209 / 190      sign-off +2.0 / +17.0 ps
+   1    constraints read after parasitics, margins 8 / 9 / 10 ps        19,716  10,002.0  1,743 / 1,062  flow +8.1 / +10.1 ps
+   2    no narrow-end padding, scan runs by branch                      7,905   8,824.0   1,313 / 768    flow -0.3 / +10.0 ps
+   3    margins 5 / 5 / 5 ps, ECO setup 6 ps                            6,911   8,904.0   1,329 / 791    sign-off setup -2.8 ps; flat skew 172.1 ps SS, hold -5.8 ps FF
+   4    partition clock pin buffers, gate hoist guarded by an estimate  --      8,677.4   206 / 165      sign-off hold -4.0 ps; flat skew 193.7 ps SS
+   4b   gate hoist judged on the re-estimated tree                      10,366  9,166.8   1,237 / 636    sign-off setup -2.3 ps; flat skew 111.8 ps, hold -1.4 ps FF
+   10   ECO hold margin 8 ps, clock strays in each round                10,682  9,191.6   1,237 / 636    sign-off setup -2.4 ps; flat pass
+   14   ECO setup repair may swap pins and rebuild logic                --      9,191.6   1,237 / 636    sign-off setup -2.3 ps
+   16   control middle stages in a band on the centre's side            9,099   9,089.8   234 / 190      sign-off slack 36 of 36; flat SS +7.8 / +21.2 ps, FF +220.7 / +8.1 ps, skew 82.1 ps SS
+   ===  ==============================================================  ======  ========  =============  ======================================================================================
 
 Run 16 is the layout of release 1.2. Table 5 lists the runs that were not
 taken.
