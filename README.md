@@ -17,29 +17,32 @@ strip with the transport registers over them.
 
 ## Status
 
-Release 1.2 is one `make signoff THREADS=8 SIGNOFF_OPTIONS=--release` of
-commit `be465cc` from a clean checkout with an empty build folder
-(99 minutes) gave SIGNOFF PASS under the release bars for `deskew_lane`
-(29 passed) but SIGNOFF FAIL for `caliban_dsk` (30 passed, one failed):
-the top's static drop on VSS reads 2.07% against its 2% share, at the
-member inputs' hold buffers in the south strip (pending row
-`caliban_dsk:ir:drop/VSS`). Every own check of that run passed. Release
-1.2 is therefore not signed off, and release 1.1 (commit `125d9ab`,
-runs/one_build_m3_grid.rst) stays the signed-off release. It recovers area and power at the top by removing
-the causes of its repair cells (runs/repair_census.rst): the constraints
-are read after the parasitics that each repair times with, the hold
-margins follow the measured gap to sign-off, hold repair pads only the
-ends that miss, the top's scan chains keep to one clock branch for runs of
-up to 32 flops, each partition clock pin has a buffer that balances the
-partitions' registers with the top's, late gated branches move up the tree
-only where that helps, and the engine's control stages stand nearer the
-centre. The RTL, outline, pins, grid above M6 and reserved tracks are those
-of release 1.1. Commits after `be465cc` change only documents, run records
-and the generator of the integration notes' tables. runs/runs.csv and the
-run records in runs/ give the history.
+Release 1.2 is the one build of commit `be465cc` by
+`make signoff THREADS=8 SIGNOFF_OPTIONS=--release` from a clean checkout
+with an empty build folder (99 minutes). It gave SIGNOFF PASS under the
+release bars for `deskew_lane` (29 passed) but SIGNOFF FAIL for
+`caliban_dsk` (30 passed, one failed): the top's static drop on VSS reads
+2.07% against its 2% share, at the member inputs' hold buffers in the
+south strip (pending row `caliban_dsk:ir:drop/VSS`). Every own check of
+that run passed. Release 1.2 is therefore not signed off at the top, and
+release 1.1 (commit `125d9ab`, runs/one_build_m3_grid.rst) stays the
+signed-off release.
 
-Targets of the specification and of this release against release 1.2 and
-release 1.1 (each a one build, runs/one_build_release_1_2.rst and
+Release 1.2 recovers area and power at the top by removing the causes of
+its repair cells (runs/repair_census.rst): the constraints are read after
+the parasitics that each repair times with, the hold margins follow the
+measured gap to sign-off, hold repair pads only the ends that miss, the
+top's scan chains keep to one clock branch for runs of up to 32 flops,
+each partition clock pin has a buffer that balances the partitions'
+registers with the top's, late gated branches move up the tree only where
+that helps, and the engine's control stages stand nearer the centre. The
+RTL, outline, pins, grid above M6 and reserved tracks are those of release
+1.1. Commits after `be465cc` change only documents, run records and the
+generator of the integration notes' tables. runs/runs.csv and the run
+records in runs/ give the history.
+
+Table of the specification's targets and of this release's, for the one
+builds of release 1.2 and release 1.1 (runs/one_build_release_1_2.rst and
 runs/one_build_m3_grid.rst):
 
 | target | limit | release 1.2 | release 1.1 | check |
