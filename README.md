@@ -142,12 +142,11 @@ equivalence, scan, reset, flat-timing and model checks with their bad
 inputs, the rule check's bad inputs, and `signoff run --early` on both
 placed levels. A check whose miss is listed in `signoff/pending` is reported
 as a listed miss. The run ends with a line `ci: N passed, N listed misses,
-N failed`. On a clean clone of commit `faa88a0`, the last change of the
-flow, with an empty home folder it ended with 23 passed, 0 listed misses
-and 0 failed, in 51 minutes while the release build of `be465cc` ran
-beside it (release 1.1's took 29 minutes alone); later commits change
-documents, run records and the generator of the integration notes'
-tables, none of which CI runs.
+N failed`. On a clean clone of commit `86c7666`, with the release 1.2
+record, and an empty home folder it ended with 23 passed, 0 listed misses
+and 0 failed in 42 minutes (and the same on `faa88a0`, the last change of
+the flow, in 51 minutes beside the release build); later commits change
+only documents and run records.
 
 `make gds views handoff` builds both levels to GDS and collects the
 hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
