@@ -95,10 +95,19 @@ draw_m3_straps [list $west $core_y1 $core_x2 $core_y2]
 
 # The same phases as in the partitions: the reserved M6 tracks of the row
 # fall on top tracks 5n+1 (partition tracks 5n), so VSS takes 5n+2 and VDD
-# 5n+5, one pair in every 40 tracks (2.56 um).
+# 5n+5, one pair in every 40 tracks (2.56 um). The south strip, under the
+# partitions, takes a pair every 20 tracks (1.28 um), three pairs in its
+# 3.9 um of rows: with the one pair that 40 tracks leave there, the hold
+# buffers of the member inputs, packed along the partitions' input pins,
+# dropped 2.07% on VSS against the top's 2%, most of it in the one V3 to V5
+# stack at each M3 strap and along the one-track M7 strap up to the M8 VSS
+# strap over the strip's north edge. The same layout and power with the
+# three pairs read 1.60% on VSS, and the strip's worst 1.54%.
 set m6_reserved [expr {round($lane_y1 / 0.064) % 5}]
+set south_strip [lindex $open_boxes 1]
 foreach box $open_boxes {
-    draw_straps M6 {{VSS 1} {VDD 4}} $m6_reserved 40 $box M3 {VIA34 VIA45 VIA56}
+    set period [expr {$box eq $south_strip ? 20 : 40}]
+    draw_straps M6 {{VSS 1} {VDD 4}} $m6_reserved $period $box M3 {VIA34 VIA45 VIA56}
 }
 
 # ----------------------------------------------------------------------------
