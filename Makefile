@@ -12,6 +12,12 @@ include tools/simulation.mk
 include scripts/checks.mk
 include scripts/simulation_checks.mk
 
+# The open extractor, which the top's ECO rounds and final timing run on a
+# DEF of the routed design (flow/lib/extract.tcl), so that vias read as at
+# sign-off.
+FLOW_EXTRACTOR := openroad -no_splash -no_init -threads $(THREADS) -exit
+export FLOW_EXTRACTOR
+
 .PHONY: all synth floorplan place route gds views handoff early check check-floorplan check-floorplan-cases clean-layout
 
 all: gds views handoff

@@ -97,14 +97,15 @@ proc move_late_gates {late_ps distance_um} {
 # ----------------------------------------------------------------------------
 
 # The last misses after routing are on paths that only the routed wires
-# show, so each round reads the extracted parasitics of the routed database,
-# repairs and routes the changed nets again. The later rounds catch the
-# setup paths that the hold buffers of the round before lengthened once
-# routed (slice outputs, 41 ps on one run, and 0.8 ps after two rounds on
-# another).
+# show, so each round reads the parasitics of the routed database, from the
+# open extractor with vias at the platform's resistance as at sign-off
+# (extract_wires_open), repairs and routes the changed nets again. The
+# later rounds catch the setup paths that the hold buffers of the round
+# before lengthened once routed (slice outputs, 41 ps on one run, and
+# 0.8 ps after two rounds on another).
 foreach round {1 2 3} {
     set eco_spef [file join $build_dir eco_input_$round.spef]
-    extract_wires $eco_spef
+    extract_wires_open $eco_spef
     read_spef $eco_spef
     # The port budgets pick their reference register on the first round's
     # extracted wires, as sign-off does on the final ones.
@@ -116,10 +117,14 @@ foreach round {1 2 3} {
 
     global_route -start_incremental
     if {$round == 1} { move_late_gates 10.0 5.0 }
-    # The extracted wires read setup up to 5.9 ps above sign-off at the ends
-    # near the margin, and hold at the member inputs about 6 ps above the
-    # flat timing across the hierarchy, which counts from the mean of both
-    # levels' registers. The margins are 6 ps for setup and 8 ps for hold.
+    # With the router's own extraction, the wires read setup up to 9.5 ps
+    # above sign-off (crossbar ends, whose launch clocks climb through a via
+    # stack at each tree level); with the open extractor the final flow and
+    # sign-off slacks agreed within 0.3 ps. Hold at the member inputs read
+    # about 6 ps above the flat timing across the hierarchy, which counts
+    # from the mean of both levels' registers. The margins stay 6 ps for
+    # setup, which the routing of each round's changes takes back in part
+    # (2 ps in the last round of one run), and 8 ps for hold.
     repair_timing -setup -setup_margin 6
     repair_timing -hold -hold_margin 8 {*}$::hold_repair_options
     detailed_placement

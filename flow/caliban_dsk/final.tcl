@@ -14,11 +14,12 @@ fill_rows
 check_supplies
 
 # The database is written before extraction, which drops the router's
-# patches.
+# patches. The top's parasitics come from the open extractor on a DEF of it,
+# as in the ECO rounds.
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} [file join $build_dir final.v]
 save_stage final
 
-extract_wires [file join $build_dir final.spef]
+extract_wires_open [file join $build_dir final.spef]
 read_spef [file join $build_dir final.spef]
 set ::clock_tree_built 1
 read_constraints

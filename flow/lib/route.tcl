@@ -164,3 +164,36 @@ proc extract_wires {spef} {
     extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
     write_spef $spef
 }
+
+# The platform's resistance of one via on each cut layer, in ohms, from the
+# set_layer_rc lines of its setRC.tcl (in kilohms).
+proc cut_resistances {} {
+    set values {}
+    set file [open [file join $::env(PLATFORM_DIR) setRC.tcl]]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+            lappend values $layer [expr {$kilohms * 1000.0}]
+        }
+    }
+    close $file
+    if {[llength $values] == 0} { error "extract: no via resistance in setRC.tcl" }
+    return $values
+}
+
+# The same rules by the open extractor on a DEF of the design, with each
+# via at the platform's resistance, as sign-off extracts. The router's own
+# extraction gives via stacks less resistance: on one routed top it read the
+# crossbar's ends up to 9.5 ps better than sign-off at SS, where the launch
+# clock climbs through a via stack at each of 15 tree levels, and the top
+# failed setup by 3.1 ps at a flow slack of +5.2 ps. With this extraction
+# the next run's final slack and sign-off's agreed within 0.3 ps.
+proc extract_wires_open {spef} {
+    set stem [file rootname $spef]
+    write_def $stem.extract.def
+    if {[catch {exec env EXTRACT_DEF=$stem.extract.def EXTRACT_SPEF=$spef EXTRACT_CUTS=[cut_resistances] \
+            {*}$::env(FLOW_EXTRACTOR) flow/lib/extract.tcl > $stem.extract.log 2>@1} message]} {
+        error "extract: the open extractor failed on $stem.extract.def ($message), see $stem.extract.log"
+    }
+    if {![file exists $spef]} { error "extract: no $spef written" }
+    file delete $stem.extract.def
+}
