@@ -246,7 +246,13 @@ strap of each net to cross its straps whole, it takes the cuts that fit in
 both. With M8 pairs every 10.08 um and
 M9 pairs every 20.16 um, the top's own cells dropped 5.3% on VSS in the
 south strip and 2.8% on VDD in the north rows of the centre, most of it on
-the one-track M7 straps up to M8 and along M9 to the bumps.
+the one-track M7 straps up to M8 and along M9 to the bumps. The south
+strip, whose 3.9 um of rows hold the member inputs' port and hold buffers,
+takes an M6 pair every 20 tracks (1.28 um), three pairs, where 40 tracks
+left it one: with one pair its VSS dropped 2.07% in release 1.2's first
+build, through the one V3 to V5 stack at each M3 strap and the M7 straps'
+climb to the M8 VSS strap over the strip's north edge
+(runs/release_1_2_closure.rst).
 
 6. Scan
 =======
@@ -405,7 +411,13 @@ placement run with ``test_mode`` free.
 
 The top's last setup misses show only on routed wires. An ECO stage
 extracts the routed top, repairs setup and hold on those parasitics, and
-routes the changed nets incrementally. It does so in three rounds, since
+routes the changed nets incrementally. The top's ECO rounds and final
+timing take their parasitics from the open extractor, on a DEF of the
+routed top with each via at the platform's resistance, as sign-off
+extracts; the router's own extraction gives via stacks less resistance and
+read the crossbar's ends up to 9.5 ps better than sign-off, where the
+launch clocks climb through a via stack at each of 15 tree levels
+(runs/release_1_2_closure.rst, tools/README.rst). It does so in three rounds, since
 each round's hold buffers can lengthen a setup path once they are routed
 (a slice output by 41 ps on one run, and by 0.8 ps past zero after the
 second round on another). Clock nets that the router stepped off the clock
@@ -418,8 +430,11 @@ top: the placement estimate came within 4.3 ps of sign-off at 99% of them,
 the global-route estimate within 6.0 ps and the extraction within 3.5 ps.
 The margins are 5 ps after the tree and on global route, and 8 ps in the
 ECO, where the flat timing across the hierarchy read the member inputs
-about 6 ps below the flow. The extraction read setup up to 5.9 ps above
-sign-off near the limit, so the ECO's setup margin is 6 ps. Hold repair
+about 6 ps below the flow. The router's extraction read setup up to 5.9 ps above
+sign-off near the limit on that top, so the ECO's setup margin is 6 ps;
+with the open extractor the final flow and sign-off setup slacks agreed
+within 0.3 ps on the next top, and the margin stays for the slack that
+the routing of each round's changes takes back. Hold repair
 pads only the ends that miss its margin: it had also padded the ends that
 met it most narrowly, one buffer per repair call on each of the 2,048
 member inputs (``tools/hooks``). Table 7 gives the margins.
@@ -431,7 +446,7 @@ member inputs (``tools/hooks``). Table 7 gives the margins.
    ================  ===========  ============  ===========================================
    after the tree    5 ps         0             hold 4.3 ps (99%)
    global route      5 ps         0             hold 6.0 ps (99%)
-   ECO, 3 rounds     8 ps         6 ps          hold 3.5 ps, flat member inputs 6 ps; setup 5.9 ps
+   ECO, 3 rounds     8 ps         6 ps          hold 3.5 ps, flat member inputs 6 ps; setup 5.9 ps (router's extraction, release 1.1), 0.3 ps (open extractor)
    ================  ===========  ============  ===========================================
 
 Fill and decap cells of both flavours are placed after routing, and each level's GDS

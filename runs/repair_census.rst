@@ -221,9 +221,9 @@ the hierarchy too, where they had missed by 5.8 ps.
   in that 5.2 um strip and toggle with the data; the partition clock pin
   buffers, which brought the flat hold at FF from -5.8 to +8.1 ps and the
   skew across the hierarchy to 82.1 ps, are what raised their number. The
-  record run before the release had not run the IR check. A fix must cut
-  the member inputs' hold padding in the strip or feed the strip better,
-  and is not made.
+  record run before the release had not run the IR check. The strip is now
+  fed better, by three M6 pairs in place of one (runs/release_1_2_closure.rst,
+  section 1).
 
 - The estimates before routing read setup worse than sign-off, by 19 ps
   (placement) and 48 ps (global route) at the median of the near ends, and
@@ -233,8 +233,9 @@ the hierarchy too, where they had missed by 5.8 ps.
   48 ps on run 4b's top; it was measured, not tried in the flow.
 - Global routing still ends with overflow, and its figure moved between
   165 and 1,237 tracks on one placement with changes of the tree stage
-  alone. The row ``route_overflow`` of signoff/pending keeps run 16's
-  figure and the attempts of Table 5.
+  alone. The row ``route_overflow`` of signoff/pending keeps the figure of
+  the release build and the attempts of Table 5 and of
+  runs/release_1_2_closure.rst, section 3.
 - The slack without a cell's hold buffers is an estimate (section 1), and
   the census times the flow's extraction, not sign-off's.
 - The partition keeps its 12 ps hold margin, since it has no ECO stage; its
