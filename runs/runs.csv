@@ -39,14 +39,14 @@ top_route_21,caliban_dsk,final,5.6,0.0,19.8,0.0,1440,0,9324.7,77011,,,late gated
 top_route_22,caliban_dsk,final,1.8,0.0,20.0,0.0,1440,0,9302.3,76709,,,non-leaf clock nets routed first without timing in the detailed route; 0 clock shapes off M6 and M7; whole sign-off not run
 top_route_23,caliban_dsk,final,-12.3,-293.5,11.9,0.0,1850,0,9777.7,74043,,,pointer engine RTL 53b3872 and open abstracts; clock-first route without timing plus clock-net trials; 1 clock net left off M6-M7 after the ECO; not kept
 top_route_24,caliban_dsk,final,3.7,0.0,20.1,0.0,1850,0,9875.0,75188,,,timing-driven route; stray clock nets routed again first without timing in 3 rounds: 6 to 5 to 4 nets; not kept
-top_route_25,caliban_dsk,final,4.6,0.0,19.1,0.0,1850,0,9855.8,74958,,,timing-driven route; stray clock nets routed again in trials (held to M6-M7 or with neighbours within 2-4 um torn out), one pass; check-rules 9 of 9 at the top
+top_route_25,caliban_dsk,final,4.6,0.0,19.1,0.0,1850,0,9855.8,74958,,,"timing-driven route; stray clock nets routed again in trials (held to M6-M7 or with neighbours within 2-4 um torn out), one pass; check-rules 9 of 9 at the top"
 top_m3_straps_1,caliban_dsk,final,-31.9,,20.0,,452,0,,75172,,,M3 straps replace the top's M5 straps (V3-V5 only under M6 straps); IR VDD 2.56% fails the 2% share; not kept
-top_m3_straps_2,caliban_dsk,final,7.0,,20.0,,416,0,,71437,,,M3 straps with 0.12 um M5 straps over them, no cuts to the rails; IR VDD 2.03% fails the 2% share (VSS 1.68%); not kept
+top_m3_straps_2,caliban_dsk,final,7.0,,20.0,,416,0,,71437,,,"M3 straps with 0.12 um M5 straps over them, no cuts to the rails; IR VDD 2.03% fails the 2% share (VSS 1.68%); not kept"
 lane_release,deskew_lane,final,116.7,0.0,11.6,0.0,,0,1523.4,9621,61.5,,release build of 5c9702e from a clean checkout; SIGNOFF PASS under --release: setup +123.0 ps hold +11.6 ps; IR 0.90% VDD 0.88% VSS; check-rules 6 of 6
-top_release,caliban_dsk,final,2.4,0.0,19.4,0.0,1850,0,9854.0,74959,,5886,release build of 5c9702e from a clean checkout (make signoff 98 min); sign-off under --release 30 of 31 checks, record failed on the committed cell area; after the record run (0e6c0dc) SIGNOFF PASS under --release on the same build; setup +5.1 ps hold +17.2 ps; IR 1.43% VDD 1.92% VSS; flat +2.4/+26.8 ps SS; skew 100.7 ps SS 55.1 ps FF; check-rules 9 of 9
+top_release,caliban_dsk,final,2.4,0.0,19.4,0.0,1850,0,9854.0,74959,,5886,"release build of 5c9702e from a clean checkout (make signoff 98 min); sign-off under --release 30 of 31 checks, record failed on the committed cell area; after the record run (0e6c0dc) SIGNOFF PASS under --release on the same build; setup +5.1 ps hold +17.2 ps; IR 1.43% VDD 1.92% VSS; flat +2.4/+26.8 ps SS; skew 100.7 ps SS 55.1 ps FF; check-rules 9 of 9"
 one_build_lane,deskew_lane,final,116.7,0.0,11.6,0.0,,0,1523.4,9621,61.5,,one make signoff of fb88899 from a clean checkout (100 min with the top); SIGNOFF PASS under --release: setup +123 ps hold +12 ps (FF); IR 0.90%
 one_build_top,caliban_dsk,final,2.4,0.0,19.4,0.0,1850,0,9854.0,74959,,6000,one make signoff of fb88899 from a clean checkout (100 min both levels); SIGNOFF PASS under --release at both levels with every own check; same layout as the release build
-top_overflow_candidate,caliban_dsk,final,5.0,0.0,20.0,0.0,190,0,9851.2,73448,,,candidate flow: M3 straps (2.7 um pairs in the centre) with M5 over them, word registers over the partition pins, density 0.45; first GR 209 tracks; sign-off setup -0.6 ps SS (clock gate enable) and flat clock spread 128.1 ps SS; IR VDD 1.44% VSS 1.29%; not in the flow
+top_overflow_candidate,caliban_dsk,final,5.0,0.0,20.0,0.0,190,0,9851.2,73448,,,"candidate flow: M3 straps (2.7 um pairs in the centre) with M5 over them, word registers over the partition pins, density 0.45; first GR 209 tracks; sign-off setup -0.6 ps SS (clock gate enable) and flat clock spread 128.1 ps SS; IR VDD 1.44% VSS 1.29%; not in the flow"
 top_gate_buffers_tree,caliban_dsk,final,-6.5,-22.3,20.0,0.0,,0,9947.5,73687,,,candidate with every buffer behind a clock gate moved beside its gate at the tree stage (92 buffers); the crossbar's gated registers came early; flat setup -2.6 ps SS and clock spread 120.8 ps SS; not taken
 top_cut_resistance,caliban_dsk,final,5.0,0.0,20.0,0.0,190,0,9851.2,73448,,,candidate with the platform's via resistances set on the cut layers before the flow's extraction; the extracted parasitics came out byte for byte the same; not taken
 top_gate_buffers_eco,caliban_dsk,final,0.0,0.0,20.0,0.0,190,0,9853.1,73472,,,candidate with the buffers of the two late clock gates moved beside their gates before the first ECO round; legal placement took them back 15 um; sign-off setup -4.2 ps SS; flat clock spread 135.0 ps SS; not taken
@@ -73,3 +73,14 @@ top_census_15,caliban_dsk,final,9.0,0.0,8.1,0.0,91,0,9866.8,67770,,,run 14 with 
 top_census_16,caliban_dsk,final,6.9,0.0,8.1,0.0,190,0,9089.8,63484,,,run 14 with the control middle stages in a band on the centre's side; 9099 hold buffers; sign-off slack 36 of 36; flat SS +7.8/+21.2 ps FF +220.7/+8.1 ps; skew 82.1 ps SS; first GR 234; layout of release 1.2
 release_1_2_lane,deskew_lane,final,136.6,0.0,5.7,0.0,,0,1467.7,9109,61.0,,one make signoff of be465cc from a clean checkout (99 min with the top); SIGNOFF PASS under --release 29 passed: setup +144.6 ps hold +4.5 ps; IR 0.90% VDD 0.88% VSS; power 37.67 mW
 release_1_2_top,caliban_dsk,final,6.9,0.0,8.1,0.0,190,0,9089.8,63484,,5926,one make signoff of be465cc from a clean checkout; SIGNOFF FAIL under --release 30 passed failed ir (VSS 2.07% against 2% at the member inputs' hold buffers in the south strip); setup +1.6 ps hold +1.0 ps; VDD 1.67%; power 363.8 mW (own 62.4); flat SS +7.8/+21.2 FF +220.7/+8.1 ps; skew 82.1/52.6 ps; every own check passed; first GR 234
+top_strip_grid_trial,caliban_dsk,final,,,,,,,,,,,"release 1.2 build's final top with three M6 pairs in the south strip added to a copy of the database; static drop solved again with the same instance power: VSS 1.60% (strip 1.54%), VDD 1.67% (runs/release_1_2_closure.rst)"
+top_place_rc09,caliban_dsk,global_route,-6.1,-9.0,5.2,0.0,107,,9178.0,62332,,,"25b3e47 with global placement's routability target 0.9; first GR 108; not taken (runs/release_1_2_closure.rst, Table 2)"
+top_place_rc095,caliban_dsk,global_route,-65.7,-51977.6,5.2,0.0,155,,9095.2,61912,,,25b3e47 with routability target 0.95; first GR 191; not taken
+top_place_rc09_x3,caliban_dsk,global_route,-30.0,-14060.7,5.2,0.0,141,,9264.1,64254,,,25b3e47 with routability target 0.9 and inflation exponent 3; first GR 145; not taken
+top_place_rc085,caliban_dsk,global_route,-108.6,-112462.8,5.2,0.0,144,,8259.5,62999,,,25b3e47 with routability target 0.85; first GR 178; not taken
+top_place_rc09_grt0,caliban_dsk,global_route,-61.6,-75463.8,5.2,0.0,81,,9384.5,63555,,,top_place_rc09 with global routes that ignore timing (critical nets 0%); first GR 129; not taken
+top_eco_margin10,caliban_dsk,final,-1.0,-2.3,8.1,0.0,,0,9058.7,64186,,,25b3e47 layout with the ECO setup margin at 10 ps on the router's extraction; the repair only resized crossbar cells after round 1; not taken
+top_eco_open_extract,caliban_dsk,final,4.0,0.0,8.1,0.0,205,0,9146.4,65579,,,25b3e47 layout with the ECO rounds and final timing on the open extractor's parasitics (vias at the platform's resistance); sign-off slack 36 of 36: setup +4.2 ps hold +8.1 ps; taken as 421c60d
+release_1_2b_top,caliban_dsk,final,5.2,0.0,7.6,0.0,205,0,9166.4,65756,,,"one make signoff of 25b3e47 (three M6 pairs in the south strip) from a clean checkout; partition SIGNOFF PASS; top SIGNOFF FAIL under --release 30 passed failed slack: setup -3.1 ps at a crossbar clock gate's enable (flow +5.2 ps); IR 1.68% VDD 1.71% VSS passed; flat SS +5.4/+17.4 ps; skew 108.2 ps SS; first GR 259; not a release"
+release_1_2c_lane,deskew_lane,final,136.6,0.0,5.7,0.0,,0,1467.7,9109,61.0,,"one make signoff of 57c13f6 from a clean checkout (80 min with the top); SIGNOFF PASS under --release 29 passed: setup +144.6 ps hold +4.5 ps; IR 0.90% VDD 0.88% VSS; power 37.67 mW"
+release_1_2c_top,caliban_dsk,final,4.0,0.0,8.1,0.0,205,0,9146.4,65579,,4777,"one make signoff of 57c13f6 from a clean checkout; SIGNOFF PASS under --release 31 passed: setup +4.2 ps hold +8.1 ps; IR 1.68% VDD 1.71% VSS; power 364.0 mW (own 62.6); flat SS +4.2/+20.8 FF +232.4/+8.1 ps; skew 111.1/64.3 ps; 8979 hold buffers; every own check passed; first GR 259; release 1.2"
