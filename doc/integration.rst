@@ -80,10 +80,11 @@ the run record of its build.
    1.1      The top's layout only. M3 straps stand under its M5 straps, the first word stage of each    Release 1.1 signed off by one ``make signoff``
             partition stands in eight rows over its pins, the top is placed at a density of 0.45, and
             the ECO moves a late clock gate beside the buffer that it drives.
-   1.2      The layout flow as changed after release 1.1, in its hold margins and hold repair, the      Release 1.2 built by one ``make signoff``; the
-            order in which constraints and parasitics are read, top scan chains in runs of up to 32     top fails its static drop on VSS (2.07%
-            flops, a ``BUFx4`` at each partition clock pin, late gated clock branches, the ECO's clock  against 2%), so 1.2 is not signed off at the top
-            rerouting and setup repair, and a band for the middle transport stages.
+   1.2      The layout flow as changed after release 1.1, in its hold margins and hold repair, the      Release 1.2 built again by one ``make
+            order in which constraints and parasitics are read, top scan chains in runs of up to 32     signoff`` (build of ``57c13f6``); its first
+            flops, a ``BUFx4`` at each partition clock pin, late gated clock branches, the ECO's clock  build (``be465cc``) failed the top's static
+            rerouting and setup repair, a band for the middle transport stages, three M6 supply pairs   drop on VSS, and one of ``25b3e47`` its setup
+            in the south strip, and the top's ECO and final timing on the open extractor's parasitics.  (runs/release_1_2_closure.rst)
    =======  ==========================================================================================  ==============================================
 
 2. Outline and placement
@@ -306,6 +307,7 @@ each level's own grid.
    top        M7       vertical    one track    5.12 um (80 tracks)    VSS track 4n+1, VDD 4n+3, outside the partitions  one onto M6
    top        M7       vertical    one track    2.56 um (40 tracks)    over each partition, VDD 22 tracks east of VSS    one onto each partition pin
    top        M6       horizontal  one track    2.56 um (40 tracks)    VSS track 5n+2, VDD 5n+5, outside the partitions  a V5 to V3 stack onto M5 and M3
+   top        M6       horizontal  one track    1.28 um (20 tracks)    the same tracks, in the south strip (3 pairs)     a V5 to V3 stack onto M5 and M3
    top        M5       vertical    0.12 um      as M3                  over each M3 strap                                the stacks under the M6 straps
    top        M3       vertical    one track    5.4 um, centre 2.7 um  VDD 6 tracks east of VSS, top cells, cut back     onto every M2 rail
                                                                        0.5 um from the partitions

@@ -1,11 +1,15 @@
 ..
    ==========================================================================
-   one_build_release_1_2.rst  Release 1.2 built by one make signoff
+   one_build_release_1_2.rst  First build of release 1.2 by one make signoff
    ==========================================================================
 
-==============================================
-Release 1.2 built by one ``make signoff``
-==============================================
+====================================================
+First build of release 1.2 by one ``make signoff``
+====================================================
+
+This build failed the top's static drop on VSS. Release 1.2 was built
+again after the repairs of runs/release_1_2_closure.rst and signed off at
+both levels (runs/one_build_release_1_2_rebuild.rst).
 
 1. Run
 ======
@@ -57,10 +61,11 @@ the member inputs' port buffers and hold buffers stand. That strip now holds
 5,713 hold buffers (2,334 in release 1.1), since the buffers at the
 partition clock pins clock the partitions' input registers 17 ps later at
 FF, and the member inputs toggle with the workload's data. VDD reads 1.67%
-(1.43% in release 1.1). The miss stands in signoff/pending as
+(1.43% in release 1.1). The miss stood in signoff/pending as
 ``caliban_dsk:ir:drop/VSS``; it was found by this build, after the record
-run, which had not run the IR check, and is not repaired. Release 1.2 is
-therefore not signed off at the top.
+run, which had not run the IR check. This build of release 1.2 is
+therefore not signed off at the top; the miss was repaired after it, and
+its row removed (runs/release_1_2_closure.rst).
 
 3. Own checks
 =============

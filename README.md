@@ -17,16 +17,18 @@ strip with the transport registers over them.
 
 ## Status
 
-Release 1.2 is the one build of commit `be465cc` by
+Release 1.2 is the one build of commit `57c13f6` by
 `make signoff THREADS=8 SIGNOFF_OPTIONS=--release` from a clean checkout
-with an empty build folder (99 minutes). It gave SIGNOFF PASS under the
-release bars for `deskew_lane` (29 passed) but SIGNOFF FAIL for
-`caliban_dsk` (30 passed, one failed): the top's static drop on VSS reads
-2.07% against its 2% share, at the member inputs' hold buffers in the
-south strip (pending row `caliban_dsk:ir:drop/VSS`). Every own check of
-that run passed. Release 1.2 is therefore not signed off at the top, and
-release 1.1 (commit `125d9ab`, runs/one_build_m3_grid.rst) stays the
-signed-off release.
+with an empty build folder (80 minutes, runs/one_build_release_1_2_rebuild.rst).
+It gave SIGNOFF PASS under the release bars at both levels: `deskew_lane`
+(29 passed) and `caliban_dsk` (31 passed), and every own check of that run
+passed. The first build of release 1.2 (`be465cc`,
+runs/one_build_release_1_2.rst) had failed the top's static drop on VSS
+(2.07% against 2%); a build of `25b3e47`, with that repaired, failed the
+top's setup by 3.1 ps. Both causes are repaired
+(runs/release_1_2_closure.rst). One target of the release is missed: the
+top's global routing still ends with overflow (row `route_overflow` in
+`signoff/pending`).
 
 Release 1.2 recovers area and power at the top by removing the causes of
 its repair cells (runs/repair_census.rst): the constraints are read after
@@ -36,29 +38,33 @@ top's scan chains keep to one clock branch for runs of up to 32 flops,
 each partition clock pin has a buffer that balances the partitions'
 registers with the top's, late gated branches move up the tree only where
 that helps, and the engine's control stages stand nearer the centre. The
-RTL, outline, pins, grid above M6 and reserved tracks are those of release
-1.1. Commits after `be465cc` change only documents, run records and the
-generator of the integration notes' tables. runs/runs.csv and the run
-records in runs/ give the history.
+south strip under the partitions takes three M6 supply pairs instead of
+one, and the top's ECO rounds and final timing read parasitics from the
+open extractor with each via at the platform's resistance, as sign-off
+extracts (the router's own extraction read the crossbar's ends up to
+9.5 ps better than sign-off). The RTL, outline, pins, grid above M6 and
+reserved tracks are those of release 1.1. Commits after `57c13f6` change
+only documents and run records. runs/runs.csv and the run records in runs/
+give the history.
 
 Table of the specification's targets and of this release's, for the one
-builds of release 1.2 and release 1.1 (runs/one_build_release_1_2.rst and
-runs/one_build_m3_grid.rst):
+builds of release 1.2 and release 1.1 (runs/one_build_release_1_2_rebuild.rst
+and runs/one_build_m3_grid.rst):
 
 | target | limit | release 1.2 | release 1.1 | check |
 |---|---|---|---|---|
 | sustained throughput per member | >= 15 words in 16 cycles | 15.000 | 15.000 | sign-off bench, `+test=workload` |
 | latency, member pins to slice outputs | <= 16 cycles | 12 | 12 | same run |
 | partition sign-off, all modes and corners | SIGNOFF PASS | PASS (release): setup +144.6 ps, hold +4.5 ps | PASS (release): setup +123.0 ps, hold +11.6 ps | `signoff run signoff/deskew_lane.toml --release` |
-| top sign-off, all modes and corners | SIGNOFF PASS | FAIL (release) on `ir` alone; setup +1.6 ps, hold +1.0 ps | PASS (release): setup +2.0 ps, hold +17.0 ps | `signoff run signoff/caliban_dsk.toml --release` |
-| static IR drop | 1% partition, 2% top | partition 0.90% VDD, 0.88% VSS; top 1.67% VDD, **2.07% VSS** | partition 0.90%; top 1.43% VDD, 1.72% VSS | sign-off `ir` |
-| hold buffers of the top (this release) | <= 10,000 | 9,099 | 20,541 | `make census` |
-| cell area of the top's own cells (this release) | <= 9,250 um2 | 9,089.8 um2 | 9,851.3 um2 | sign-off `placement` |
-| power of the top's own cells, workload (this release) | < 64.0 mW | 62.4 mW | 64.0 mW | sign-off `power` |
-| power of the block, workload (this release) | < 367.8 mW | 363.8 mW | 367.8 mW | sign-off `power` |
-| global-route overflow where detailed routing starts (this release) | 0 | 190 tracks (pending) | 190 tracks | router log |
-| flat setup and hold, both levels with parasitics | >= 0 | SS +7.8 / +21.2 ps, FF +220.7 / +8.1 ps | SS +6.0 / +27.8 ps, FF +203.2 / +7.8 ps | `make flat-timing` |
-| clock skew across the hierarchy | <= 120 ps | 82.1 ps SS, 52.6 ps FF | 112.3 ps SS, 70.0 ps FF | `make flat-timing` |
+| top sign-off, all modes and corners | SIGNOFF PASS | PASS (release): setup +4.2 ps, hold +8.1 ps | PASS (release): setup +2.0 ps, hold +17.0 ps | `signoff run signoff/caliban_dsk.toml --release` |
+| static IR drop | 1% partition, 2% top | partition 0.90% VDD, 0.88% VSS; top 1.68% VDD, 1.71% VSS | partition 0.90%; top 1.43% VDD, 1.72% VSS | sign-off `ir` |
+| hold buffers of the top (this release) | <= 10,000 | 8,979 | 20,541 | `make census` |
+| cell area of the top's own cells (this release) | <= 9,250 um2 | 9,146.4 um2 | 9,851.3 um2 | sign-off `placement` |
+| power of the top's own cells, workload (this release) | < 64.0 mW | 62.6 mW | 64.0 mW | sign-off `power` |
+| power of the block, workload (this release) | < 367.8 mW | 364.0 mW | 367.8 mW | sign-off `power` |
+| global-route overflow where detailed routing starts (this release) | 0 | **205 tracks** (pending) | 190 tracks | router log |
+| flat setup and hold, both levels with parasitics | >= 0 | SS +4.2 / +20.8 ps, FF +232.4 / +8.1 ps | SS +6.0 / +27.8 ps, FF +203.2 / +7.8 ps | `make flat-timing` |
+| clock skew across the hierarchy | <= 120 ps | 111.1 ps SS, 64.3 ps FF | 112.3 ps SS, 70.0 ps FF | `make flat-timing` |
 | partition utilization | 62% | 61.0% routed | 61.5% routed | `make check-targets` |
 | channels between partitions | <= 12 um | 10.8 um | 10.8 um | `make check-targets` |
 | SLVT share | <= 35% of cells | 0% at every level | 0% at every level | `make check-targets` |
@@ -71,43 +77,55 @@ runs/one_build_m3_grid.rst):
 | coverage, lines and branches | >= 90% | 100% and 100% at both levels (one exclusion) | 100% and 100% at both levels | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, partition 28 of 30 and 18 of 20 | the same | sign-off `mutants` |
 | top Liberty against the routed top | 2% or 2 ps | 12,626 arcs at SS and at FF, 0 misses | 12,626 arcs, 0 misses | `make check-models` |
-| cells, partition / top's own | estimates 30,000 / 37,000 | 9,109 / 63,484 routed | 9,621 / 73,308 routed | `make gds` |
+| cells, partition / top's own | estimates 30,000 / 37,000 | 9,109 / 65,579 routed | 9,621 / 73,308 routed | `make gds` |
 
 ## Releases
 
 Releases 1.0 (`fb88899`, runs/one_build.rst), 1.1 (`125d9ab`,
-runs/one_build_m3_grid.rst) and 1.2 (`be465cc`,
-runs/one_build_release_1_2.rst) were each one build from a clean checkout
-that signed off both levels and collected the hand-off views; each build's
-`build/handoff/manifest.toml` names its commit, a clean worktree and the
-verdict of each level. The pin map, outline, supply straps, bumps,
-reserved tracks, modes and budgets are the same in all three. The
-integration notes (doc/integration.rst) give what every release shares,
-and their Section 10 the figures of release 1.2, written by
-`make release-figures RELEASE=1.2 RELEASE_BUILD=...` from its sign-off
-reports and check logs, with the figures that changed between releases in
-Table 10.1. Verdicts of release 1.2 under `--release`:
+runs/one_build_m3_grid.rst) and 1.2 (`57c13f6`,
+runs/one_build_release_1_2_rebuild.rst) were each one build from a clean
+checkout that signed off both levels and collected the hand-off views; each
+build's `build/handoff/manifest.toml` names its commit, a clean worktree
+and the verdict of each level. Release 1.2's first build (`be465cc`,
+runs/one_build_release_1_2.rst) failed the top's static drop and is not a
+release. The pin map, outline, bumps, reserved tracks, supply straps above
+M6, modes and budgets are the same in all three; release 1.2 adds two M6
+supply pairs in the south strip. The integration notes (doc/integration.rst)
+give what every release shares, and their Section 10 the figures of
+release 1.2, written by `make release-figures RELEASE=1.2 RELEASE_BUILD=...`
+from its sign-off reports and check logs, with the figures that changed
+between releases in Table 10.1. Verdicts of release 1.2 under `--release`:
 
 | level | verdict | open |
 |---|---|---|
 | `deskew_lane` | SIGNOFF PASS (29 passed) | none |
-| `caliban_dsk` | SIGNOFF FAIL (30 passed; failed: ir) | `caliban_dsk:ir:drop/VSS` |
+| `caliban_dsk` | SIGNOFF PASS (31 passed) | none in sign-off; `route_overflow` in `signoff/pending` |
 
 Open items of the release:
 
-- global routing of the top ends with 234 tracks of overflow, and detailed
-  routing starts from 190 tracks on 190 gcell edges (release 1.1: 209 and
-  190), which it clears with no violation; the target of 0 was missed by
-  five attempts (row `route_overflow` in `signoff/pending`,
-  runs/repair_census.rst). The figure moved between 165 and 1,237 tracks on
-  one placement with changes of the tree stage alone;
+- global routing of the top ends with 259 tracks of overflow, and detailed
+  routing starts from 205 tracks on 205 gcell edges (release 1.1: 209 and
+  190), which it clears with no violation; the target of 0 is missed (row
+  `route_overflow` in `signoff/pending`). The overflowed edges stand in the
+  north strip at the edges of the middle and control stages' regions,
+  beside the crossbar's first mux levels and setup repair's buffers, at low
+  cell density; placements with routability targets of 0.85 to 0.95 gave
+  81 to 155 tracks, and the five earlier attempts 91 to 1,058
+  (runs/release_1_2_closure.rst, runs/repair_census.rst);
 - the estimates before routing read setup worse than sign-off (19 ps in
-  placement, 48 ps on global routes, at the median of the near ends), and
-  repair on them adds cells that the routed wires do not need;
-- the top's sign-off hold slack is +1.0 ps and the partition's +4.5 ps,
-  met at every corner in both modes but thinner than in release 1.1
-  (+17.0 and +11.6 ps), since the repairs no longer pad ends that meet
-  their margins;
+  placement, 48 ps on global routes, at the median of the near ends, on an
+  earlier top), and repair on them adds cells that the routed wires do not
+  need;
+- the partition's sign-off hold slack is +4.5 ps, met at every corner in
+  both modes but thinner than in release 1.1 (+11.6 ps), since its repair
+  no longer pads ends that meet its margin; the top's is +8.1 ps;
+- the partition's flow keeps the router's own extraction, which gives via
+  stacks less resistance than sign-off; it has no ECO stage and signs off
+  with 144.6 ps of setup slack, but its flow figures are not sign-off's
+  (tools/README.rst);
+- the skew across the hierarchy is 111.1 ps at SS against 120 ps (82.1 ps
+  in the first build of release 1.2), since the placement changed with the
+  south strip's supply straps;
 - six surviving mutants (partition 15, 16, 96, 97; top 7, 91), above the
   bars, whose reasons are in tb/README.rst (simulation, not proof); the run
   `release_lead` steps one member's lead across the release bound one word
@@ -121,8 +139,6 @@ Open items of the release:
 - the repair of clock nets off their layers (runs/clock_layer_rerouting.rst)
   cleared every net on this build, but it rests on the router finding room
   and is not proved for every placement;
-- the flow's own extraction reads some paths up to 6 ps better than the
-  sign-off's, which the ECO's setup margin of 6 ps covers on this build;
 - power and IR drop count each SRAM at its Liberty power on the workload
   plus the 3.5 mW of the specification's limits, and the SRAM's timing
   comes from one Liberty view for every corner, so those figures are
@@ -142,10 +158,9 @@ equivalence, scan, reset, flat-timing and model checks with their bad
 inputs, the rule check's bad inputs, and `signoff run --early` on both
 placed levels. A check whose miss is listed in `signoff/pending` is reported
 as a listed miss. The run ends with a line `ci: N passed, N listed misses,
-N failed`. On a clean clone of commit `86c7666`, with the release 1.2
-record, and an empty home folder it ended with 23 passed, 0 listed misses
-and 0 failed in 42 minutes (and the same on `faa88a0`, the last change of
-the flow, in 51 minutes beside the release build); later commits change
+N failed`. On a clean clone of commit `57c13f6`, the release 1.2 build's
+commit, and an empty home folder it ended with 23 passed, 0 listed misses
+and 0 failed in 34 minutes, beside the release build; later commits change
 only documents and run records.
 
 `make gds views handoff` builds both levels to GDS and collects the
