@@ -37,7 +37,10 @@ top's sign-off, and ended with exit status 0 and the line
 
 The sign-off record (runs/signoff.csv) was that of ``be465cc``; every
 figure of this build lay within its 2% (``record``, 17 of 17 items at the
-top).
+top). After the build, the top's record was renewed from the same build by
+``signoff run signoff/caliban_dsk.toml --only placement,routing,power,slack,ir --record``
+(5 passed): cell area 9,146.4 um2, wire length 1,546,575 um, 363.96 mW,
+setup +4.2 ps, hold +8.1 ps. The partition's record is unchanged.
 
 2. Verdicts
 ===========
