@@ -91,18 +91,20 @@ and the capture clock 3.5 ps later. The gap is spread over the levels,
 most of it on those that drive long M6 and M7 wires (up to 2.9 ps a
 level).
 
-The sign-off's timer, run on the flow's SPEF of the same layout, read the
-worst setup at +5.4 ps, so the difference lies in the parasitics. The
-open extractor, given the same rules without via resistance, read it at
-+15.6 ps; with each cut layer at the platform's via resistance (17.2 ohm
-for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8), as
-sign-off extracts, at -3.1 ps. The router's own extraction lies between:
-it gives via stacks less resistance, and neither setting the cut layers'
-resistance before it, nor its options for LEF resistance, a resistor limit
-of 1,000 ohm or its older engine versions, brought that gate enable below
-+3.8 ps (tools/README.rst). Compared endpoint by endpoint at SS, the
-flow's extraction read the crossbar's data ends up to 9.5 ps and its gate
-enables 6.7 to 9.2 ps better than sign-off.
+OpenROAD's timer, with the libraries and constraints that sign-off reads,
+gave the worst setup as -3.1 ps on sign-off's SPEF, as sign-off did, and
+as +5.4 ps on the flow's SPEF of the same layout, so the difference lies
+in the parasitics. Sign-off's parasitics script (in its log folder) runs
+the open extractor with the kit's rules after setting each cut layer to
+the platform's via resistance (17.2 ohm for V1 to V3, 11.8 for V4 and V5,
+8.2 for V6 and V7, 6.3 for V8); the same extraction without those
+resistances read the worst setup at +15.6 ps. The router's own extraction
+lies between: it gives via stacks less resistance, and neither setting
+the cut layers' resistance before it, nor its options for LEF resistance,
+a resistor limit of 1,000 ohm or its older engine versions, brought that
+gate enable below +3.8 ps (tools/README.rst). Compared endpoint by
+endpoint at SS, the flow's extraction read the crossbar's data ends up to
+9.5 ps and its gate enables 6.7 to 9.2 ps better than sign-off.
 
 One ECO run with a setup margin of 10 ps on the router's extraction ended
 at -1.0 ps in the flow: after the first round the repair only resized

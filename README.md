@@ -44,7 +44,8 @@ open extractor with each via at the platform's resistance, as sign-off
 extracts (the router's own extraction read the crossbar's ends up to
 9.5 ps better than sign-off). The RTL, outline, pins, grid above M6 and
 reserved tracks are those of release 1.1. Commits after `57c13f6` change
-only documents and run records. runs/runs.csv and the run records in runs/
+only documents, run records, the text of the pending row and the top's
+sign-off record (renewed from the release build). runs/runs.csv and the run records in runs/
 give the history.
 
 Table of the specification's targets and of this release's, for the one
@@ -161,7 +162,8 @@ as a listed miss. The run ends with a line `ci: N passed, N listed misses,
 N failed`. On a clean clone of commit `57c13f6`, the release 1.2 build's
 commit, and an empty home folder it ended with 23 passed, 0 listed misses
 and 0 failed in 34 minutes, beside the release build; later commits change
-only documents and run records.
+only documents, run records, the text of the pending row and the sign-off
+record.
 
 `make gds views handoff` builds both levels to GDS and collects the
 hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
