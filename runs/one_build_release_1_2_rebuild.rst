@@ -129,19 +129,19 @@ on scan hops) and 20,870 setup repeaters, and gives the top's own cells
 
 .. table:: Table 2. Targets of release 1.2 on this build
 
-   ==================================================  ==============  =====================================
-   target                                              limit           this build
-   ==================================================  ==============  =====================================
-   hold buffers of the top                             <= 10,000       8,979
-   cell area of the top's own cells                    <= 9,250 um2    9,146.4 um2
-   power of the top's own cells, workload              < 64.0 mW       62.6 mW
-   power of the block, workload                        < 367.8 mW      364.0 mW
-   global-route overflow where detailed routing starts 0               205 tracks (first route 259): missed
-   sign-off of both levels under ``--release``         PASS            PASS, PASS
-   flat timing at SS and FF                            >= 0            SS +4.2 / +20.8 ps, FF +232.4 / +8.1 ps
-   skew across the hierarchy                           <= 120 ps       111.1 ps SS, 64.3 ps FF
-   static drop, partition and top                      1% and 2%       0.90% / 0.88%, 1.68% / 1.71%
-   ==================================================  ==============  =====================================
+   ===================================================  ============  =======================================
+   target                                               limit         this build
+   ===================================================  ============  =======================================
+   hold buffers of the top                              <= 10,000     8,979
+   cell area of the top's own cells                     <= 9,250 um2  9,146.4 um2
+   power of the top's own cells, workload               < 64.0 mW     62.6 mW
+   power of the block, workload                         < 367.8 mW    364.0 mW
+   global-route overflow where detailed routing starts  0             205 tracks (first route 259): missed
+   sign-off of both levels under ``--release``          PASS          PASS, PASS
+   flat timing at SS and FF                             >= 0          SS +4.2 / +20.8 ps, FF +232.4 / +8.1 ps
+   skew across the hierarchy                            <= 120 ps     111.1 ps SS, 64.3 ps FF
+   static drop, partition and top                       1% and 2%     0.90% / 0.88%, 1.68% / 1.71%
+   ===================================================  ============  =======================================
 
 6. What stays open
 ==================

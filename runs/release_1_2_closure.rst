@@ -4,9 +4,9 @@
                             top's extraction, and the route overflow
    ==========================================================================
 
-====================================================================
+=====================================================================
 Release 1.2 closure: south strip supply, vias in extraction, overflow
-====================================================================
+=====================================================================
 
 The first build of release 1.2 (``be465cc``, runs/one_build_release_1_2.rst)
 signed off the partition but failed the top's static drop on VSS. This
@@ -179,16 +179,16 @@ the same floorplan and grid as the build of ``25b3e47``):
 
 .. table:: Table 2. Routability targets of placement (global route of the top)
 
-   ==========================================  ============  ==========  =================
-   placement                                   overflow      GR setup    cells, area um2
-   ==========================================  ============  ==========  =================
-   build of ``25b3e47`` (target 1.0)           259 / 205     -62.4 ps    63,925, 9,034.6
-   target 0.9                                  108 / 107     -6.1 ps     62,332, 9,178.0
-   target 0.95                                 191 / 155     -65.7 ps    61,912, 9,095.2
-   target 0.9, inflation exponent 3            145 / 141     -30.0 ps    64,254, 9,264.1
-   target 0.85                                 178 / 144     -108.6 ps   62,999, 8,259.5
-   target 0.9, global route without timing    129 / 81      -61.6 ps    63,555, 9,384.5
-   ==========================================  ============  ==========  =================
+   =======================================  =========  =========  ===============
+   placement                                overflow   GR setup   cells, area um2
+   =======================================  =========  =========  ===============
+   build of ``25b3e47`` (target 1.0)        259 / 205  -62.4 ps   63,925, 9,034.6
+   target 0.9                               108 / 107  -6.1 ps    62,332, 9,178.0
+   target 0.95                              191 / 155  -65.7 ps   61,912, 9,095.2
+   target 0.9, inflation exponent 3         145 / 141  -30.0 ps   64,254, 9,264.1
+   target 0.85                              178 / 144  -108.6 ps  62,999, 8,259.5
+   target 0.9, global route without timing  129 / 81   -61.6 ps   63,555, 9,384.5
+   =======================================  =========  =========  ===============
 
 Overflow is at the first global route and where detailed routing starts.
 None reached 0, and the figures do not fall with the target, so no target
