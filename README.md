@@ -161,9 +161,9 @@ placed levels. A check whose miss is listed in `signoff/pending` is reported
 as a listed miss. The run ends with a line `ci: N passed, N listed misses,
 N failed`. On a clean clone of commit `57c13f6`, the release 1.2 build's
 commit, and an empty home folder it ended with 23 passed, 0 listed misses
-and 0 failed in 34 minutes, beside the release build; later commits change
-only documents, run records, the text of the pending row and the sign-off
-record.
+and 0 failed in 34 minutes, beside the release build, and the same on a
+clean clone of `35c190b`, with the renewed sign-off record, in 31 minutes;
+later commits change only documents and run records.
 
 `make gds views handoff` builds both levels to GDS and collects the
 hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
