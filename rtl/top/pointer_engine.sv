@@ -59,6 +59,7 @@ module pointer_engine #(
   logic [7:0]             lock;
   logic [7:0]             marker_seen;
   logic [7:0][7:0]        last_mfn;
+  logic [7:0][7:0]        last_mfn_next;
   logic [7:0][15:0]       since;
   logic [7:0][15:0]       since_next;
   logic [7:0][9:0]        since_count;
@@ -85,6 +86,12 @@ module pointer_engine #(
     end
   end
 
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      last_mfn_next[m] = sts_marker[m] ? sts_mfn[m] : last_mfn[m];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       lock        <= '0;
@@ -92,12 +99,12 @@ module pointer_engine #(
       last_mfn    <= '0;
       since       <= '0;
     end else begin
-      lock  <= sts_lock & BUILT;
-      since <= since_next;
+      lock     <= sts_lock & BUILT;
+      since    <= since_next;
+      last_mfn <= last_mfn_next;
       for (int m = 0; m < 8; m++) begin
         if (sts_marker[m]) begin
           marker_seen[m] <= 1'b1;
-          last_mfn[m]    <= sts_mfn[m];
         end
         if (!sts_lock[m]) begin
           marker_seen[m] <= sts_marker[m];
@@ -239,15 +246,16 @@ module pointer_engine #(
 
   // Hunt for a marker that every active member reports
   // The reference is the MFN of the lowest active member, registered to keep
-  // the priority select out of the release and command paths. A marker that
-  // it misses by one cycle delays a release by one cycle.
+  // the priority select out of the release and command paths. It is taken
+  // from the next value of the member's last MFN, so that it stands in the
+  // same cycle as the tables that it is compared with.
   always_ff @(posedge clk) begin
     if (reset) begin
       reference_mfn <= '0;
     end else begin
       for (int m = 7; m >= 0; m--) begin
         if (active[m]) begin
-          reference_mfn <= last_mfn[m];
+          reference_mfn <= last_mfn_next[m];
         end
       end
     end
@@ -357,6 +365,8 @@ module pointer_engine #(
   logic        name_late;
   logic [7:0]  named_mfn;
   logic [7:0]  named_mfn_next;
+  logic        name_wait;
+  logic        admit_lost;
   logic [7:0]  group_mfn;
 
   // Least words per frame for a multiframe of 512 words
@@ -439,10 +449,20 @@ module pointer_engine #(
     named_mfn_next = group_mfn + (name_late ? 8'd2 : 8'd1);
   end
 
+  // The named MFN is registered, so it stands one cycle behind the tables.
+  // The wait for a missed marker is registered with it, so that naming
+  // judges both from the same tables: when a missed member reports a good
+  // marker again, N is named from the tables that hold that marker.
   always_ff @(posedge clk) begin
     named_mfn <= named_mfn_next;
+    name_wait <= marker_missed;
   end
 
+  // The commit result is data of the acknowledge's crossing, which the
+  // configuration side takes on its synchronized acknowledge. The core's
+  // reset clears the acknowledge and leaves the result as it is, so that a
+  // reset during the handshake changes no bit that may still be sampled.
+  // The result changes only when a commit ends, before the acknowledge rises.
   always_ff @(posedge clk) begin
     if (reset) begin
       step             <= STEP_WAIT;
@@ -457,7 +477,6 @@ module pointer_engine #(
       switch_mfn       <= '0;
       admit_markers    <= '0;
       commit_ack       <= 1'b0;
-      commit_result    <= RESULT_NONE;
       writer_start     <= 1'b0;
       writer_kind      <= JOB_FULL;
       writer_mask      <= '0;
@@ -558,7 +577,7 @@ module pointer_engine #(
         STEP_NAME: begin
           if (group_state != GROUP_RUNNING) begin
             step <= STEP_CHECK;
-          end else if (!marker_missed) begin
+          end else if (!name_wait) begin
             switch_armed <= 1'b1;
             switch_mfn   <= named_mfn;
             step         <= STEP_SWITCH;
@@ -573,6 +592,12 @@ module pointer_engine #(
             writer_kind  <= JOB_DISABLE;
             writer_mask  <= retired;
             step         <= STEP_RETIRE;
+          end else if (admit_lost & !drop) begin
+            switch_armed <= 1'b0;
+            writer_start <= 1'b1;
+            writer_kind  <= JOB_DISABLE;
+            writer_mask  <= admitted;
+            step         <= STEP_UNDO;
           end
         end
         STEP_RETIRE: begin
@@ -625,7 +650,19 @@ module pointer_engine #(
     end
   end
 
-  assign send_switch = (step == STEP_NAME) & (group_state == GROUP_RUNNING) & !marker_missed;
+  // An admitted member that loses lock or misses a marker after N is named
+  // and before its prime can no longer be primed at N, since its partition
+  // releases only at a good marker N. The admission then ends without it.
+  always_comb begin
+    admit_lost = 1'b0;
+    for (int m = 0; m < 8; m++) begin
+      if (admitted[m] & !primed[m] & (!lock[m] | missed[m])) begin
+        admit_lost = 1'b1;
+      end
+    end
+  end
+
+  assign send_switch = (step == STEP_NAME) & (group_state == GROUP_RUNNING) & !name_wait;
 
   always_comb begin
     prime_due   = '0;
@@ -716,17 +753,31 @@ module pointer_engine #(
   // Status
   // ==========================================================================
 
-  logic [7:0] lock_before;
-  logic [7:0] lane_on;
+  logic [7:0]      lock_before;
+  logic [7:0]      lane_on;
+  logic [7:0][3:0] lane_off_wait;
 
   // A lane that the engine disables loses lock by intent, which is no loss.
+  // Its lock falls 8 cycles after the write of enable 0 has left the bus
+  // register (two settings transport stages, the partition's pin and
+  // settings registers, its lock register, two status transport stages and
+  // the engine's lock register), also when enable 1 is written sooner, as
+  // for new frame sizes. A loss is therefore counted only when the lane is
+  // on and 15 cycles have passed since its last write of enable 0.
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_on <= '0;
+      lane_on       <= '0;
+      lane_off_wait <= '0;
     end else begin
       for (int m = 0; m < 8; m++) begin
+        if (lane_off_wait[m] != 4'd0) begin
+          lane_off_wait[m] <= lane_off_wait[m] - 4'd1;
+        end
         if (set_strobe[m] & (set_address == LANE_ENABLE)) begin
           lane_on[m] <= set_data[0];
+          if (!set_data[0]) begin
+            lane_off_wait[m] <= 4'd15;
+          end
         end
       end
     end
@@ -750,7 +801,7 @@ module pointer_engine #(
         if (sts_id_error[m]) begin
           status.id_error_count[4 * m +: 4] <= status.id_error_count[4 * m +: 4] + 4'd1;
         end
-        if (lock_before[m] & !lock[m] & lane_on[m]) begin
+        if (lock_before[m] & !lock[m] & lane_on[m] & (lane_off_wait[m] == 4'd0)) begin
           status.lock_loss_count[4 * m +: 4] <= status.lock_loss_count[4 * m +: 4] + 4'd1;
         end
         if (sts_frame_error[m]) begin
