@@ -127,13 +127,30 @@ module pointer_engine #(
   // that leads by more than the store keeps counting until the switch
   // strobe and would wrap the count. A member that is over holds no word,
   // so no strobe reads its overwritten store.
+  // The word flag arrives late from the status transport, so both sums and
+  // their flags are formed from the registers and the flag only selects.
+  logic [7:0][9:0] count_kept;
+  logic [7:0][9:0] count_added;
   logic [7:0][9:0] count_next;
   logic [7:0]      over_next;
+  logic [7:0]      many_next;
+  logic [7:0]      one_next;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      count_next[m] = count[m] + 10'(sts_word[m]) - 10'(ctl_strobe[m]);
-      over_next[m]  = count_over[m] | (count_next[m] > 10'(DROP_LIMIT));
+      count_kept[m]  = count[m] - 10'(ctl_strobe[m]);
+      count_added[m] = count_kept[m] + 10'd1;
+      if (sts_word[m]) begin
+        count_next[m] = count_added[m];
+        over_next[m]  = count_over[m] | (count_added[m] > 10'(DROP_LIMIT));
+        many_next[m]  = count_added[m] > 10'd1;
+        one_next[m]   = count_added[m] == 10'd1;
+      end else begin
+        count_next[m] = count_kept[m];
+        over_next[m]  = count_over[m] | (count_kept[m] > 10'(DROP_LIMIT));
+        many_next[m]  = count_kept[m] > 10'd1;
+        one_next[m]   = count_kept[m] == 10'd1;
+      end
     end
   end
 
@@ -152,8 +169,8 @@ module pointer_engine #(
           count_over[m] <= since_count[m] > 10'(DROP_LIMIT);
         end else begin
           count[m]      <= count_next[m];
-          count_many[m] <= (count_next[m] > 10'd1) & !over_next[m];
-          count_one[m]  <= (count_next[m] == 10'd1) & !over_next[m];
+          count_many[m] <= many_next[m] & !over_next[m];
+          count_one[m]  <= one_next[m] & !over_next[m];
           count_over[m] <= over_next[m];
         end
       end
@@ -182,13 +199,27 @@ module pointer_engine #(
 
   // A member that has not reported its marker within a multiframe has missed
   // it, and its last MFN no longer names the multiframe it is in.
+  // The compares are made on the count and its increment, ahead of the
+  // late word and marker flags.
+  logic [7:0] missed_next;
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      if (sts_word[m] & sts_marker[m]) begin
+        missed_next[m] = 16'd1 > multiframe_words;
+      end else if (sts_word[m] & (since[m] != 16'hFFFF)) begin
+        missed_next[m] = since[m] >= multiframe_words;
+      end else begin
+        missed_next[m] = since[m] > multiframe_words;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       missed <= '0;
     end else begin
-      for (int m = 0; m < 8; m++) begin
-        missed[m] <= since_next[m] > multiframe_words;
-      end
+      missed <= missed_next;
     end
   end
 
@@ -367,7 +398,6 @@ module pointer_engine #(
   logic [7:0]  named_mfn_next;
   logic        name_wait;
   logic        admit_lost;
-  logic [7:0]  group_mfn;
 
   // Least words per frame for a multiframe of 512 words
   always_comb begin
@@ -433,20 +463,35 @@ module pointer_engine #(
 
   // Multiframe N: one past the group's last marker, or two past it when a
   // member that reported that marker is within the guard of its next one.
+  // Both cases of the group's last marker are judged side by side, so that
+  // no compare waits for the other.
+  logic [7:0] near_marker;
+  logic [7:0] at_reference;
+  logic [7:0] past_reference;
+  logic       group_ahead;
+  logic       late_at_reference;
+  logic       late_past_reference;
+
   always_comb begin
-    group_mfn = reference_mfn;
+    group_ahead         = 1'b0;
+    late_at_reference   = 1'b0;
+    late_past_reference = 1'b0;
     for (int m = 0; m < 8; m++) begin
-      if (active[m] & (last_mfn[m] == reference_mfn + 8'd1)) begin
-        group_mfn = reference_mfn + 8'd1;
+      near_marker[m]    = (17'(since[m]) + 17'(SWITCH_GUARD)) >= 17'(multiframe_words);
+      at_reference[m]   = active[m] & (last_mfn[m] == reference_mfn);
+      past_reference[m] = active[m] & (last_mfn[m] == reference_mfn + 8'd1);
+      if (past_reference[m]) begin
+        group_ahead = 1'b1;
+      end
+      if (at_reference[m] & near_marker[m]) begin
+        late_at_reference = 1'b1;
+      end
+      if (past_reference[m] & near_marker[m]) begin
+        late_past_reference = 1'b1;
       end
     end
-    name_late = 1'b0;
-    for (int m = 0; m < 8; m++) begin
-      if (active[m] & (last_mfn[m] == group_mfn) & ((17'(since[m]) + 17'(SWITCH_GUARD)) >= 17'(multiframe_words))) begin
-        name_late = 1'b1;
-      end
-    end
-    named_mfn_next = group_mfn + (name_late ? 8'd2 : 8'd1);
+    name_late      = group_ahead ? late_past_reference : late_at_reference;
+    named_mfn_next = reference_mfn + {6'd0, group_ahead & name_late, group_ahead ^ name_late} + 8'd1;
   end
 
   // The named MFN is registered, so it stands one cycle behind the tables.
@@ -637,6 +682,7 @@ module pointer_engine #(
   // Commands
   // ==========================================================================
 
+  logic [7:0] prime_ready;
   logic [7:0] prime_due;
   logic [7:0] primed;
   logic       send_switch;
@@ -665,16 +711,17 @@ module pointer_engine #(
   assign send_switch = (step == STEP_NAME) & (group_state == GROUP_RUNNING) & !name_wait;
 
   always_comb begin
-    prime_due   = '0;
+    prime_ready = '0;
     start_count = '0;
     for (int m = 0; m < 8; m++) begin
-      if ((step == STEP_SWITCH) & admitted[m] & !primed[m] & marker_seen[m] & (last_mfn[m] == switch_mfn) & !drop) begin
-        prime_due[m] = 1'b1;
+      if ((step == STEP_SWITCH) & admitted[m] & !primed[m] & marker_seen[m] & (last_mfn[m] == switch_mfn)) begin
+        prime_ready[m] = 1'b1;
       end
       if (release_group & active[m]) begin
         start_count[m] = 1'b1;
       end
     end
+    prime_due   = prime_ready & {8{!drop}};
     start_count = start_count | prime_due;
   end
 
@@ -682,7 +729,6 @@ module pointer_engine #(
     if (reset) begin
       ctl_strobe  <= '0;
       ctl_command <= '0;
-      ctl_mfn     <= '0;
     end else begin
       ctl_strobe <= read_now;
       for (int m = 0; m < 8; m++) begin
@@ -691,12 +737,26 @@ module pointer_engine #(
           ctl_command[m] <= COMMAND_STOP;
         end else if (start_count[m]) begin
           ctl_command[m] <= COMMAND_RELEASE;
-          ctl_mfn[m]     <= release_group ? reference_mfn : switch_mfn;
         end else if (send_switch & active[m] & new_set[m]) begin
           ctl_command[m] <= COMMAND_SWITCH;
-          ctl_mfn[m]     <= named_mfn;
         end else if ((step == STEP_RETIRE) & !writer_busy & !writer_start & retired[m]) begin
           ctl_command[m] <= COMMAND_STOP;
+        end
+      end
+    end
+  end
+
+  // The MFN is read only with a release or a switch, so it loads without
+  // the late drop test. A stop sent in its place ignores it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ctl_mfn <= '0;
+    end else begin
+      for (int m = 0; m < 8; m++) begin
+        if ((release_group & active[m]) | prime_ready[m]) begin
+          ctl_mfn[m] <= release_group ? reference_mfn : switch_mfn;
+        end else if (send_switch & active[m] & new_set[m]) begin
+          ctl_mfn[m] <= named_mfn;
         end
       end
     end
