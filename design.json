@@ -70,7 +70,7 @@
       "+test=reset",
       "+test=reset_commit",
       "+test=markers",
-      "+test=release_backlog,admit_past_store,release_lead"
+      "+test=release_backlog,admit_past_store,release_lead,release_lead_high"
     ]
   },
   "spec": "doc/specification.rst",
