@@ -62,14 +62,14 @@
       "+test=workload",
       "+test=irregular",
       "+test=bringup",
-      "+test=admit",
+      "+test=admit,admit_bad_marker",
       "+test=renumber",
-      "+test=renumber_skew",
+      "+test=renumber_skew,name_after_miss",
       "+test=config",
       "+test=errors",
       "+test=reset",
-      "+test=reset_commit",
-      "+test=markers",
+      "+test=reset_commit,reset_after_answer",
+      "+test=markers,frames_no_loss",
       "+test=release_backlog,admit_past_store,release_lead,release_lead_high"
     ]
   },
