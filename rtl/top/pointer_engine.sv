@@ -637,7 +637,7 @@ module pointer_engine #(
             writer_kind  <= JOB_DISABLE;
             writer_mask  <= retired;
             step         <= STEP_RETIRE;
-          end else if (admit_lost & !drop) begin
+          end else if (admit_lost) begin
             switch_armed <= 1'b0;
             writer_start <= 1'b1;
             writer_kind  <= JOB_DISABLE;
