@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=irregular",
-      "+test=bringup",
+      "+test=bringup,group_without_zero",
       "+test=admit,admit_bad_marker",
       "+test=renumber",
       "+test=renumber_skew,name_after_miss",
