@@ -34,6 +34,7 @@ module pointer_engine #(
   // Commit steps
   typedef enum logic [3:0] {
     STEP_WAIT,
+    STEP_TAKE,
     STEP_CHECK,
     STEP_FULL,
     STEP_FULL_DONE,
@@ -383,6 +384,7 @@ module pointer_engine #(
 
   logic        request_seen_low;
   logic        settings_valid;
+  logic        bank_valid;
   logic [3:0]  enabled_count;
   logic [4:0]  least_words_index;
   logic [11:0] least_words;
@@ -446,6 +448,12 @@ module pointer_engine #(
     if ((pending.frame_words < 12'd16) | (pending.frame_words < least_words)) begin
       settings_valid = 1'b0;
     end
+  end
+
+  // The checks are deep, so their verdict is registered, and the commit
+  // step that reads it follows one cycle after the settings are taken.
+  always_ff @(posedge clk) begin
+    bank_valid <= settings_valid;
   end
 
   assign frames_change = (pending.frame_words != applied.frame_words) |
@@ -543,14 +551,17 @@ module pointer_engine #(
           if (commit_request & request_seen_low) begin
             pending          <= commit_settings;
             request_seen_low <= 1'b0;
-            step             <= STEP_CHECK;
+            step             <= STEP_TAKE;
           end
+        end
+        STEP_TAKE: begin
+          step <= STEP_CHECK;
         end
         STEP_CHECK: begin
           new_set  <= pending.member_enable & BUILT;
           admitted <= pending.member_enable & BUILT & ~active;
           retired  <= active & ~pending.member_enable;
-          if (!settings_valid) begin
+          if (!bank_valid) begin
             commit_result <= RESULT_INVALID;
             step          <= STEP_ACK;
           end else if ((group_state != GROUP_RUNNING) | drop | (pending.member_enable == 8'd0)) begin
