@@ -139,8 +139,10 @@ set_max_delay 1418.0 -ignore_clock_latency -from $held_settings -to [get_clocks 
 # Held settings bank (as above).
 set_false_path -hold -from $held_settings -to [get_clocks clk]
 
-# The commit result is held from before the acknowledge rises and is read
-# two cfg_clk edges after the acknowledge enters its synchronizer. Two clk
+# The commit result is set before the acknowledge rises and holds until the
+# core takes the next commit. The core's reset clears the acknowledge and
+# leaves the result, so it also holds across that reset. It is read two
+# cfg_clk edges after the acknowledge enters its synchronizer. Two clk
 # periods bound it.
 set_max_delay 1418.0 -ignore_clock_latency -from [get_clocks clk] -to $held_result
 # Held commit result (as above).
