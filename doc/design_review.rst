@@ -86,9 +86,13 @@ Table 2 gives the cases of the later review that held for the plan.
 3. Review of later changes
 ==========================
 
-The RTL was changed once after its freeze, when a testbench run failed
-against specification section 5.1. The change was worked through the same
-concrete cases as the plan, and Table 3 gives the result. The layout
+The RTL was changed twice after its freeze. The first change followed a
+testbench run that failed against specification section 5.1 and was worked
+through the same concrete cases as the plan (CR-1). The second mends five
+faults of the pointer engine and the commit result, each seen at the ports
+of the block (CR-2 to CR-6). Table 3 gives each fault, its fix and the run
+that covers it. Each run of CR-2 to CR-6 fails on the RTL before the change
+and passes after it. The layout
 changes of release 1.2 (runs/repair_census.rst) leave every item of the
 plan as it was: the transport stages keep their depth in both directions,
 the top's tree still counts each partition's insertion delay, now with a
@@ -105,4 +109,19 @@ plan, and no finding was added.
                    wraps its 10-bit count before the switch strobe, so the group     next release or prime; a member that is over holds no word; while the  1,100 words: drop before the switch strobe, every earlier word
                    never drops and its words leave 1,024 words late; at a lead of    switch flag is set, a ready admitted member's count is judged too,     right, pending settings applied at once); the 12 other runs
                    900 words the switch strobe reads an overwritten store            so the group drops before the switch strobe                            of the top
+   CR-2  high      after an active member misses its marker, naming uses an MFN      the wait is registered with the named MFN, so both come from the same  ``name_after_miss``
+                   registered a cycle before the wait ends, so N is one multiframe   tables
+                   early; with new IDs the leader keeps its old IDs and the group
+                   drops
+   CR-3  high      an admitted member whose marker N is bad is never primed; the     an admitted member that is out of lock or has missed its last marker   ``admit_bad_marker``
+                   switch strobe waits until a count passes ``DROP_LIMIT`` and the   between naming and its prime ends the admission with admit timeout,
+                   group drops                                                       and the group keeps its members and map
+   CR-4  low       a member that is not the lowest active member and leads by 447    the reference MFN is taken from the next value of the last-MFN table   ``release_lead_high``
+                   words is never released, since the reference MFN is registered a
+                   cycle behind the tables
+   CR-5  medium    a core reset between the acknowledge and its synchronized sample  the core's reset leaves the commit result unchanged, so the held data  ``reset_after_answer``
+                   records result 0, or a mixture of two results                     cannot change while it is sampled
+   CR-6  low       a commit with new frame sizes counts a lock loss for every        a lock loss is counted only 15 cycles after the lane's last write of   ``frames_no_loss``
+                   locked lane, since the lane is enabled again before its lock      enable 0
+                   falls
    ====  ========  ================================================================  =====================================================================  ==============================================================

@@ -64,7 +64,7 @@ slice order from west to east.
 
 A member word is qualified by its bit of ``member_valid``. ``member_frame_start``
 and ``member_marker`` are read only with a valid word. A member may leave any
-cycle empty, and sustains 15 words in 16 cycles. Words are frame-aligned, so
+cycle empty, and sends at most 15 words in any 16 consecutive cycles. Words are frame-aligned, so
 the first word of every frame carries ``member_frame_start``. The first word
 of a multiframe carries both ``member_frame_start`` and ``member_marker`` and
 is called the marker word. Its low 32 bits carry the fields of Table 2. The
@@ -83,7 +83,9 @@ remaining bits of the marker word are payload and are carried through.
 A multiframe holds ``MULTIFRAME_FRAMES`` frames of ``FRAME_WORDS`` words. It
 must hold at least 512 words, and it must be longer than the largest skew
 between members plus 64 words, so that a marker's MFN names one multiframe
-across the whole group.
+across the whole group. Every member that the block carries arrives within
+one window of 397 words (300 ns) of every other, also members that are in the
+group at different times.
 
 2.2 Slice outputs
 -----------------
@@ -252,7 +254,7 @@ A packet whose node field equals the block's ring address (``NODE_ADDRESS``,
 cycle by a valid word without ``cfg_in_start``, is answered. The status field
 of a request is not read. The block sets bit 3 of the
 command, writes the status, and for a read puts the read data into the data
-word. A write answer returns the written data. Every other packet, and every
+word. A write answer returns the request's data word unchanged. Every other packet, and every
 word that does not belong to a complete packet, is forwarded unchanged.
 An answer with a status other than ok carries 0 in its data word. Where
 several causes apply, the status is the first of unmapped, read only, busy
@@ -286,26 +288,26 @@ read as 0 and are ignored on write.
 
 .. table:: Table 8. Register map
 
-   ==========  =====================  ===========  ====  ================  ====================================================================================================
+   ==========  =====================  ===========  ====  ================  ===================================================================================================================================================
    address     register               kind         bits  reset             use
-   ==========  =====================  ===========  ====  ================  ====================================================================================================
+   ==========  =====================  ===========  ====  ================  ===================================================================================================================================================
    16'h0000    ``BLOCK_ID``           RO           31:0  32'h4453_4B01     identifies the block and its revision
    16'h0001    ``BLOCK_STATUS``       RO           1:0   0                 bit 0 core ready, bit 1 commit pending
    16'h0010    ``GROUP_ID``           bank         15:0  0                 expected group ID
    16'h0011    ``MEMBER_ENABLE``      bank         7:0   0                 members of the group
    16'h0012    ``FRAME_WORDS``        bank         11:0  2570              words per frame, 16 to 4095
    16'h0013    ``MULTIFRAME_FRAMES``  bank         4:0   8                 frames per multiframe, 1 to 16
-   16'h0020+m  ``MEMBER_CONFIG_m``    bank         10:0  position m, ID m  bits 7:0 expected instance ID, bits 10:8 logical position
+   16'h0020+m  ``MEMBER_CONFIG_m``    bank         10:0  position m, ID m  bits 7:0 expected instance ID, bits 10:8 logical position; m = 0 to 7 for every value of ``MEMBERS``
    16'h0030    ``COMMIT``             WO                 none              a write of any value requests a commit; reads as 0
-   16'h0031    ``COMMIT_STATUS``      RO           15:0  0                 bit 0 pending, bits 3:1 last result (Table 9), bits 15:8 results received, modulo 256
+   16'h0031    ``COMMIT_STATUS``      RO           15:0  0                 bit 0 pending, bits 3:1 last result (Table 9), bits 15:8 results received, modulo 256, counting every result that bits 3:1 take, cancelled included
    16'h0040    ``GROUP_STATE``        mirror 23:0        0                 bits 1:0 state (0 idle, 1 running, 2 drop), bits 15:8 active members, bits 23:16 lock of each member
    16'h0041    ``DROP_COUNT``         mirror 15:0        0                 drops since reset, modulo 65536
    16'h0042    ``ID_ERROR_COUNT``     mirror 31:0        0                 4 bits per member (member m in bits 4m+3:4m), modulo 16
-   16'h0043    ``LOCK_LOSS_COUNT``    mirror 31:0        0                 lock losses, 4 bits per member, modulo 16
+   16'h0043    ``LOCK_LOSS_COUNT``    mirror 31:0        0                 lock losses, 4 bits per member, modulo 16; a lane that a commit disables, also for new frame sizes, is not counted
    16'h0044    ``FRAME_ERROR_COUNT``  mirror 31:0        0                 frame errors, 4 bits per member, modulo 16
    16'h0045    ``SLICE_ENABLE``       mirror 15:0        0                 ``slice_enable`` as applied
-   16'h0046    ``POSITION_MAP``       mirror 23:0        0                 3 bits per position: bits 3p+2:3p give the member at position p
-   ==========  =====================  ===========  ====  ================  ====================================================================================================
+   16'h0046    ``POSITION_MAP``       mirror 23:0        0                 3 bits per position: bits 3p+2:3p give the member at position p; positions that the group does not use read 0
+   ==========  =====================  ===========  ====  ================  ===================================================================================================================================================
 
 The counters in the mirror registers wrap and are never cleared except by a
 core reset, so software takes differences between two reads.
@@ -318,20 +320,29 @@ A write to ``COMMIT`` asks the core to apply the bank. The bank is then held:
 ``COMMIT`` is answered busy and has no effect until the core has answered.
 The core copies the bank when it accepts the request, checks it, applies it
 and answers with one of the results of Table 9, which ``COMMIT_STATUS`` bits
-3:1 then hold.
+3:1 then hold. The core accepts the request at most 3 cycles of ``clk`` after
+the answer to the ``COMMIT`` write leaves the block.
+
+An idle commit ends in ``COMMIT_STATUS`` at most 28 cycles of ``cfg_clk``
+after the answer to the ``COMMIT`` write (8 x ``MEMBERS`` + 12 cycles of
+``clk`` and 6 of ``cfg_clk``). A commit in a running group ends at most 24
+cycles of ``cfg_clk`` after the first word of multiframe N leaves
+``slice_data`` (8 x ``MEMBERS`` - 1 cycles of ``clk`` and 6 of ``cfg_clk``).
+Before that, it waits for the admitted members to lock and for multiframe N
+(specification Section 5.3).
 
 .. table:: Table 9. Commit results
 
-   ====  =============  =================================================================================
+   ====  =============  ========================================================================================================================================================================
    code  result         meaning
-   ====  =============  =================================================================================
+   ====  =============  ========================================================================================================================================================================
    0     none           no commit has ended since reset of the configuration domain
    1     applied        the settings are in force
    2     invalid        rejected, nothing changed (Section 4.4)
    3     cancelled      the core was reset while the commit was pending
-   4     admit timeout  an admitted member did not lock within five markers of the group; nothing changed
+   4     admit timeout  an admitted member did not lock within five markers of the group, or lost lock or missed a marker before it joined; the group keeps its members and positions (Table 10)
    5     refused        frame sizes may change only while no group runs; nothing changed
-   ====  =============  =================================================================================
+   ====  =============  ========================================================================================================================================================================
 
 The result and the mirror cross on separate handshakes, so ``COMMIT_STATUS``
 can show a result before the mirror shows the state that the commit produced.
@@ -355,7 +366,8 @@ A bank is valid when the active members (bits of ``MEMBER_ENABLE`` below
 in some order for n active members, ``FRAME_WORDS`` is at least 16,
 ``MULTIFRAME_FRAMES`` is 1 to 16, and the multiframe holds at least 512 words.
 Instance IDs need not be distinct. An enable bit at or above ``MEMBERS`` makes
-the bank invalid.
+the bank invalid. An invalid bank is answered invalid, before the frame sizes
+are checked.
 
 4.5 Requests that meet
 ----------------------
@@ -365,24 +377,27 @@ resource.
 
 .. table:: Table 10. Requests that meet
 
-   =============================================================  =========================================================================================================================================================================================================================
-   case                                                           outcome
-   =============================================================  =========================================================================================================================================================================================================================
-   commit while a commit is pending                               answered busy; the pending commit goes on
-   bank write while a commit is pending                           answered busy; the bank keeps the value that is being applied
-   bank read while a commit is pending                            answered ok with the held value
-   read of a mirror register during a commit                      answered ok with one sample of the core state, taken before, during or after the commit (Section 4.3); the bits of one register come from one sample
-   commit in a running group                                      applied at the multiframe N that the engine names, which no register reports (Section 5.3 of the specification)
-   commit in an idle group, or during a drop                      applied at once; the engine then hunts for a common marker
-   drop while a commit waits for its multiframe                   the group goes idle and the pending settings are applied at once, result applied
-   admitted member that does not lock                             result admit timeout after five markers of the group; the running group is unchanged
-   commit with enable 0 in a running group                        the group stops at once and goes idle, result applied
-   core reset (``rst_n``) while a commit is pending               result cancelled; the bank is released; the core starts from reset values
-   core reset while no commit is pending                          mirror registers and commits answer core not ready until the core reports ready
-   configuration reset (``cfg_rst_n``) while a commit is pending  the handshake completes and the core applies the commit; the bank keeps its values until the core has answered, then takes reset values; bank writes and commits are answered busy until then; the result is not recorded
-   configuration reset while no commit is pending                 the bank, ``COMMIT_STATUS`` and the mirror take reset values
-   two ring packets back to back                                  each is answered or forwarded in its own slot, with no idle cycle needed between them
-   =============================================================  =========================================================================================================================================================================================================================
+   ==================================================================  ==================================================================================================================================================================================================================================================================================================================
+   case                                                                outcome
+   ==================================================================  ==================================================================================================================================================================================================================================================================================================================
+   commit while a commit is pending                                    answered busy; the pending commit goes on
+   bank write while a commit is pending                                answered busy; the bank keeps the value that is being applied
+   bank read while a commit is pending                                 answered ok with the held value
+   read of a mirror register during a commit                           answered ok with one sample of the core state, taken before, during or after the commit (Section 4.3); the bits of one register come from one sample
+   commit in a running group                                           applied at the multiframe N that the engine names, which no register reports (Section 5.3 of the specification)
+   commit in an idle group, or during a drop                           applied at once; the engine then hunts for a common marker
+   commit accepted in the cycle of a release of its group              taken as a commit in a running group, or in an idle one; the order is free
+   drop while a commit waits for its multiframe                        the group goes idle and the pending settings are applied at once, result applied
+   admitted member that does not lock                                  result admit timeout after five markers of the group; the running group is unchanged
+   admitted member that loses lock or misses a marker before it joins  result admit timeout; the admitted members are disabled again; the group keeps its members, positions, map and ``slice_enable``; members that the switch for N has reached take their next IDs at their marker N
+   drop in the cycle in which an admission ends                        result admit timeout; the group goes idle with the settings that it had
+   commit with enable 0 in a running group                             the group stops at once and goes idle, result applied
+   core reset (``rst_n``) while a commit is pending                    result cancelled; the bank is released; the core starts from reset values
+   core reset while no commit is pending                               mirror registers and commits answer core not ready until the core reports ready
+   configuration reset (``cfg_rst_n``) while a commit is pending       the handshake completes and the core applies the commit; the bank keeps its values until the core has answered, then takes reset values; bank writes and commits are answered busy until then; ``COMMIT_STATUS`` bit 0 and ``BLOCK_STATUS`` bit 1 stay set until the core has answered; the result is not recorded
+   configuration reset while no commit is pending                      the bank, ``COMMIT_STATUS`` and the mirror take reset values
+   two ring packets back to back                                       each is answered or forwarded in its own slot, with no idle cycle needed between them
+   ==================================================================  ==================================================================================================================================================================================================================================================================================================================
 
 5. Resets
 =========
@@ -411,6 +426,6 @@ The first member word captured after reset is the one sampled 6 cycles after
 high. The core accepts a commit request only after it has seen the request
 low since its own reset.
 
-In ``test_mode`` both synchronizers are bypassed, and the resets reach the
-registers through the reset pipelines alone, 4 edges after the pin for
+In ``test_mode`` with ``scan_en`` low, both synchronizers are bypassed, and
+the resets reach the registers through the reset pipelines alone, 4 edges after the pin for
 ``rst_n`` and 1 edge after it for ``cfg_rst_n``.

@@ -85,7 +85,7 @@ kit's scan flops have no asynchronous clear. Table 3 gives the depths.
 
 What each reset does alone, its minimum length and the outcome against a
 pending commit are given in the interface document, Sections 4.5 and 5. In
-``test_mode`` the synchronizers are bypassed.
+``test_mode`` with ``scan_en`` low, the synchronizers are bypassed.
 
 4. Partition
 ============
@@ -139,7 +139,8 @@ at every expected position, good or bad.
 
 The marker that starts presync counts as the first of the three good
 markers. In presync a marker flag out of position returns to hunt, and that
-word does not start a new hunt. ``sts_id_error`` pulses only in lock, for a
+word does not start a new hunt. A bad marker that returns presync or lock to
+hunt does not start a new hunt either. ``sts_id_error`` pulses only in lock, for a
 marker flag at its expected position with a wrong ID. A missing flag or a
 wrong MFN counts as a bad marker without that pulse.
 
@@ -270,12 +271,14 @@ words that arrive during the prime delay and the status transport add at most
 The engine has three group states.
 
 Idle
-   No group is released, after reset or after a drop. A commit takes effect
-   at once. The engine releases all active members at marker K when every
-   active member is locked, reports K as the MFN of its last good marker and
-   has at most ``RELEASE_LIMIT`` words since that marker, and at least one of
-   them has at most ``RELEASE_BACKLOG`` words since it. Each count is then the
-   member's words since marker K, and the engine enters running.
+   No group is released, after reset or after a drop. A commit takes effect at
+   once. The engine releases all active members at marker K when every active
+   member is locked, reports K as the MFN of its last good marker and has at
+   most ``RELEASE_LIMIT`` words since that marker, and at least one of them
+   has at most ``RELEASE_BACKLOG`` words since it. The test reads every
+   member's lock, last MFN and words since its marker from the same cycle.
+   Each count is then the member's words since marker K, and the engine enters
+   running.
 
 Running
    A common read strobe is issued in each cycle in which every member in the
@@ -290,21 +293,24 @@ Drop
    is dropped. While the switch flag is set, the count of an admitted member
    that has passed its prime delay is judged as well, so an admission that
    leads by more than the store holds drops the group before the switch
-   strobe, and no strobe reads its store. The engine
-   stops every lane, counts the drop, and returns to idle in the next cycle.
+   strobe, and no strobe reads its store. The engine stops every lane, counts
+   the drop, and returns to idle in the next cycle. Only a running group is
+   dropped. While the group is idle, a loss of lock only delays the release.
 
 The release waits for a fresh marker to keep the backlog of the group small.
 The member that reported marker K last holds the fewest words at the release,
 and the common strobe reads its words as they arrive, so its count falls only
 in its idle input cycles. The words that it holds past the marker at the
 release therefore stay as a backlog in every store until idle input cycles
-drain it. An admitted member that leads the group by up to the design skew of
-397 words (300 ns) adds its lead to that backlog at the switch strobe, and
-with the bound it then holds at most 397 + 64 = 461 words, below
-``DROP_LIMIT``. A release at ``RELEASE_LIMIT`` words would leave it 845 words
-and drop the group. When the last member is already more than
-``RELEASE_BACKLOG`` words past marker K, the release waits for the next
-common marker.
+drain it. Every member arrives within one window of 397 words (300 ns) of
+every other, also members that are in the group at different times (interface
+Section 2.1). The read position stays within 64 words of the latest member
+that the group has held since its release, and an admitted member is at most
+397 words ahead of that member, so it holds at most 397 + 64 = 461 words at
+the switch strobe, below ``DROP_LIMIT``. A release at ``RELEASE_LIMIT`` words
+would leave it 845 words and drop the group. When the last member is already
+more than ``RELEASE_BACKLOG`` words past marker K, the release waits for the
+next common marker.
 
 5.3 Commit in a running group
 -----------------------------
@@ -317,11 +323,14 @@ changes the frame sizes is refused. It proceeds in these steps.
    settings bus, because it is not active yet.
 2. The engine waits until every admitted member reports lock. If one has not
    locked when five markers of the group have arrived since its settings
-   were written (the markers of the active member of lowest index), the
-   commit ends with admit timeout, the admitted members are disabled again,
-   and the group is unchanged. Lock takes three markers of the admitted
-   member, and its markers may lag the group's by up to one multiframe, so
-   the timeout leaves it one marker to spare.
+   were written, the commit ends with admit timeout, the admitted members are
+   disabled again, and the group is unchanged. The markers counted are those
+   of the active member of lowest index that are captured at its partition
+   pins from 8 x ``MEMBERS`` + 1 cycles of ``clk`` after the core takes the
+   commit (65 at ``MEMBERS`` = 8), when the settings writes have ended. Lock
+   takes three markers of the admitted member, and its markers may lag the
+   group's by up to one multiframe, so the timeout leaves it one marker to
+   spare.
 3. The next IDs of every member of the new group are written over the
    settings bus.
 4. The engine names multiframe N, the first whose marker has reached no
@@ -335,7 +344,15 @@ changes the frame sizes is refused. It proceeds in these steps.
    words than a multiframe holds since its last good marker. Its last MFN then
    no longer names the multiframe it is in, and N could name a marker that it
    has already passed. The wait ends when that member reports a good marker
-   again, or with the drop that follows its loss of lock.
+   again, and N is then named with that marker counted, or with the drop
+   that follows its loss of lock. Without a wait, N is named from the member
+   words captured at the partition pins up to 8 x ``MEMBERS`` - 1 cycles of
+   ``clk`` after the core takes the commit (63 at ``MEMBERS`` = 8), or, in an
+   admission, up to 8 x ``MEMBERS`` + 2 cycles after the capture of the marker
+   at which the last admitted member locks (66). The core takes a commit at
+   most 3 cycles of ``clk`` after the answer to the ``COMMIT`` write leaves
+   the block, so a commit written far enough from every member's next marker
+   names a multiframe that the writer can know.
 5. The switch command for N goes in one cycle to every member that is in
    both the old and the new group. An admitted member already holds its new
    IDs and gets no switch, since a switch armed before it has locked could
@@ -343,7 +360,13 @@ changes the frame sizes is refused. It proceeds in these steps.
 6. Each admitted member is primed when its marker N has arrived, which may be
    before N is named if it leads the group: the engine sends it a release at
    N, starts its count from its words since marker N, and lets it enter the
-   readiness test after the prime delay.
+   readiness test after the prime delay. The partition releases only at a good
+   marker, so an admitted member that is out of lock, or has missed its last
+   marker, at any time from the naming of N until it is primed cannot join at
+   N. The commit then ends with admit timeout, the admitted members are
+   disabled again, and the group keeps its members, positions, map and
+   ``slice_enable``. The members that the switch command for N has reached
+   still take their next IDs at their marker N.
 7. The strobe that reads the first word of multiframe N is the switch strobe.
    The switch flag is set by the strobe that reads the last word of
    multiframe N - 1 while the switch is armed, and the next strobe is the
@@ -362,7 +385,9 @@ a register as well. Both are in place at least one cycle ahead of the switch
 strobe, so that no decode lies on the path of the strobe decision.
 
 A drop during these steps ends them. The group goes idle, and the pending
-settings are applied at once, with the result applied.
+settings are applied at once, with the result applied. A drop in the cycle
+in which an admission ends with admit timeout leaves the group idle with the
+settings that it had.
 
 The block does not report N. No register or port carries it, and nothing is
 sent toward the far end of a member. What the block provides is the rule above
