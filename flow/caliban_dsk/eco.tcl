@@ -127,6 +127,19 @@ foreach round {1 2 3} {
     # (2 ps in the last round of one run), and 8 ps for hold.
     repair_timing -setup -setup_margin 6
     repair_timing -hold -hold_margin 8 {*}$::hold_repair_options
+
+    # Reset bypass in test mode
+    # With test_mode high, the reset pipelines take rst_n and cfg_rst_n from
+    # the pins, a path that the functional constraints leave untimed. Its
+    # hold is repaired in the last round with the shift constraints' budget
+    # for the two pins.
+    if {$round == 3} {
+        set_case_analysis 1 [get_ports test_mode]
+        set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
+        set_input_delay {*}[at_mean_arrival cfg_clk] -min 0.0 [get_ports cfg_rst_n]
+        repair_timing -hold -hold_margin 8 {*}$::hold_repair_options
+        set_case_analysis 0 [get_ports test_mode]
+    }
     detailed_placement
     check_placement
     global_route -end_incremental
