@@ -79,7 +79,7 @@ reason = "status is held in the core until the mirror's synchronized acknowledge
 scheme = "qualified"
 from   = ["u_engine.commit_result"]
 to     = ["u_config.u_commit.held_result"]
-reason = "the commit result is held with the acknowledge and taken on the synchronized acknowledge"
+reason = "the commit result is set before the acknowledge rises, holds until the next commit, also across the core's reset, and is taken on the synchronized acknowledge"
 
 [[mode]]
 name = "func"
