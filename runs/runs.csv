@@ -84,3 +84,8 @@ top_eco_open_extract,caliban_dsk,final,4.0,0.0,8.1,0.0,205,0,9146.4,65579,,,25b3
 release_1_2b_top,caliban_dsk,final,5.2,0.0,7.6,0.0,205,0,9166.4,65756,,,"one make signoff of 25b3e47 (three M6 pairs in the south strip) from a clean checkout; partition SIGNOFF PASS; top SIGNOFF FAIL under --release 30 passed failed slack: setup -3.1 ps at a crossbar clock gate's enable (flow +5.2 ps); IR 1.68% VDD 1.71% VSS passed; flat SS +5.4/+17.4 ps; skew 108.2 ps SS; first GR 259; not a release"
 release_1_2c_lane,deskew_lane,final,136.6,0.0,5.7,0.0,,0,1467.7,9109,61.0,,"one make signoff of 57c13f6 from a clean checkout (80 min with the top); SIGNOFF PASS under --release 29 passed: setup +144.6 ps hold +4.5 ps; IR 0.90% VDD 0.88% VSS; power 37.67 mW"
 release_1_2c_top,caliban_dsk,final,4.0,0.0,8.1,0.0,205,0,9146.4,65579,,4777,"one make signoff of 57c13f6 from a clean checkout; SIGNOFF PASS under --release 31 passed: setup +4.2 ps hold +8.1 ps; IR 1.68% VDD 1.71% VSS; power 364.0 mW (own 62.6); flat SS +4.2/+20.8 FF +232.4/+8.1 ps; skew 111.1/64.3 ps; 8979 hold buffers; every own check passed; first GR 259; release 1.2"
+top_engine_1,caliban_dsk,final,-11.5,-30.5,7.5,0.0,,0,8858.2,61302,,,"49a1bb8 (engine faults mended): setup missed at u_engine.count_many from a status word flag through the 10-bit count adder; not taken"
+top_engine_2,caliban_dsk,final,-2.9,-21.2,8.0,0.0,,0,8992.6,64098,,,"0d4b049 (count, missed and naming flags ahead of the late flags): setup missed from a partition's release error through the drop test into the writer's job registers; not taken"
+top_engine_3,caliban_dsk,final,-5.4,-9.6,3.8,0.0,,0,9000.5,64111,,,"acc2b75 (admission end without the drop test): setup missed from the pending settings through the bank checks into the commit result; not taken"
+top_engine_4,caliban_dsk,final,18.5,0.0,8.1,0.0,207,0,8999.2,62051,,,"96f5b42 (bank check registered): sign-off slack setup +24.4 ps, hold -5.6 ps in shift mode at FF from rst_n into the core reset pipelines; first GR 247"
+top_engine_5,caliban_dsk,final,18.5,0.0,8.1,0.0,207,0,9000.0,62061,,,"f4bc6a3 (test-mode hold of the reset bypass in the last ECO round, 10 buffers): sign-off slack 36 of 36, setup +24.4 ps, hold +8.1 ps"

@@ -1,19 +1,19 @@
 name,figure,value
 caliban_dsk,bench_latency_cycles,12
 caliban_dsk,bench_words_per_16_cycles,15
-caliban_dsk,cell_area_um2,9146.4
+caliban_dsk,cell_area_um2,8999.97
 caliban_dsk,core_area_um2,211422
 caliban_dsk,die_area_um2,213591
 caliban_dsk,excepted_endpoints,1966
 caliban_dsk,exceptions,33
-caliban_dsk,hold_slack_ns,0.008136
+caliban_dsk,hold_slack_ns,0.008092
 caliban_dsk,max_delays_ns,12.127
 caliban_dsk,period_ns,0.709
 caliban_dsk,power_mw,363.96
-caliban_dsk,setup_slack_ns,0.004236
-caliban_dsk,synth_cells,28679
-caliban_dsk,timed_endpoints,44802
-caliban_dsk,wire_length_um,1.54657e+06
+caliban_dsk,setup_slack_ns,0.024427
+caliban_dsk,synth_cells,30853
+caliban_dsk,timed_endpoints,44938
+caliban_dsk,wire_length_um,1.56776e+06
 deskew_lane,bench_latency_cycles,12
 deskew_lane,bench_words_per_16_cycles,15
 deskew_lane,cell_area_um2,1467.65
