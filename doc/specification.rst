@@ -441,7 +441,8 @@ three cycles (interface document, Section 4). Settings are written into a
 bank in the ``cfg_clk`` domain. Only the commit crosses into the ``clk``
 domain, by a four-phase request and acknowledge handshake through two-flop
 synchronizers, and the core copies the held bank when it accepts the
-request. The result travels back with the acknowledge as held data.
+request. The result travels back with the acknowledge as held data, which
+the core's reset leaves unchanged.
 
 Status is mirrored into the ``cfg_clk`` domain by a four-phase handshake that
 repeats continuously. The core loads a hold register when it sees the
