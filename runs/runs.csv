@@ -89,3 +89,5 @@ top_engine_2,caliban_dsk,final,-2.9,-21.2,8.0,0.0,,0,8992.6,64098,,,"0d4b049 (co
 top_engine_3,caliban_dsk,final,-5.4,-9.6,3.8,0.0,,0,9000.5,64111,,,"acc2b75 (admission end without the drop test): setup missed from the pending settings through the bank checks into the commit result; not taken"
 top_engine_4,caliban_dsk,final,18.5,0.0,8.1,0.0,207,0,8999.2,62051,,,"96f5b42 (bank check registered): sign-off slack setup +24.4 ps, hold -5.6 ps in shift mode at FF from rst_n into the core reset pipelines; first GR 247"
 top_engine_5,caliban_dsk,final,18.5,0.0,8.1,0.0,207,0,9000.0,62061,,,"f4bc6a3 (test-mode hold of the reset bypass in the last ECO round, 10 buffers): sign-off slack 36 of 36, setup +24.4 ps, hold +8.1 ps"
+release_1_3_lane,deskew_lane,final,136.6,0.0,5.7,0.0,,0,1467.7,9109,61.0,,"one make signoff of f536fff from a clean checkout (90 min with the top); SIGNOFF PASS under --release 29 passed: setup +144.6 ps hold +4.5 ps; IR 0.90% VDD 0.88% VSS; power 37.67 mW; partition unchanged from release 1.2"
+release_1_3_top,caliban_dsk,final,18.5,0.0,8.1,0.0,207,0,9000.0,62061,,5410,"one make signoff of f536fff from a clean checkout; SIGNOFF PASS under --release 31 passed: setup +24.4 ps hold +8.1 ps; IR 1.74% VDD 1.69% VSS; power 364.6 mW (own 63.2); flat SS +24.4/+15.2 FF +204.7/+6.9 ps; skew 112.3/74.2 ps; 6238 hold buffers; every own check passed; first GR 247; release 1.3"
