@@ -85,6 +85,9 @@ the run record of its build.
             flops, a ``BUFx4`` at each partition clock pin, late gated clock branches, the ECO's clock  build (``be465cc``) failed the top's static
             rerouting and setup repair, a band for the middle transport stages, three M6 supply pairs   drop on VSS, and one of ``25b3e47`` its setup
             in the south strip, and the top's ECO and final timing on the open extractor's parasitics.  (runs/release_1_2_closure.rst)
+   1.3      The top's RTL, which mends five faults of the pointer engine and the commit result and      Release 1.3 built by one ``make signoff``
+            shortens the engine's longest paths, and the top's last ECO round, which also repairs hold  (build of ``f536fff``,
+            of the reset bypass in test mode. The partition is that of release 1.2.                     runs/one_build_release_1_3.rst)
    =======  ==========================================================================================  ==============================================
 
 2. Outline and placement
