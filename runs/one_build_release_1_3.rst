@@ -33,10 +33,12 @@ the line
 
 The top's figures in runs/signoff.csv were taken with ``--record`` from a
 layout of ``f4bc6a3``, which this build repeats exactly (the same
-``final.def``). The block's power there is still the figure of release
+``final.def``). The block's power there was still the figure of release
 1.2 (363.96 mW), since a partial run counts the partitions at zero; this
 build read 364.63 mW, within its 2%. The ``record`` check passed 17 of 17
-items at the top.
+items at the top. After the build, the power figure was renewed from it by
+``signoff run signoff/caliban_dsk.toml --only power --record`` (364.63 mW,
+each partition counted with the 37.67 mW of its own run).
 
 2. Verdicts
 ===========

@@ -9,7 +9,7 @@ caliban_dsk,exceptions,33
 caliban_dsk,hold_slack_ns,0.008092
 caliban_dsk,max_delays_ns,12.127
 caliban_dsk,period_ns,0.709
-caliban_dsk,power_mw,363.96
+caliban_dsk,power_mw,364.626
 caliban_dsk,setup_slack_ns,0.024427
 caliban_dsk,synth_cells,30853
 caliban_dsk,timed_endpoints,44938
