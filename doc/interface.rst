@@ -62,13 +62,14 @@ slice order from west to east.
 2.1 Member words
 ----------------
 
-A member word is qualified by its bit of ``member_valid``. ``member_frame_start``
-and ``member_marker`` are read only with a valid word. A member may leave any
-cycle empty, and sends at most 15 words in any 16 consecutive cycles. Words are frame-aligned, so
-the first word of every frame carries ``member_frame_start``. The first word
-of a multiframe carries both ``member_frame_start`` and ``member_marker`` and
-is called the marker word. Its low 32 bits carry the fields of Table 2. The
-remaining bits of the marker word are payload and are carried through.
+A member word is qualified by its bit of ``member_valid``.
+``member_frame_start`` and ``member_marker`` are read only with a valid word.
+A member may leave any cycle empty, and sends at most 15 words in any 16
+consecutive cycles. Words are frame-aligned, so the first word of every frame
+carries ``member_frame_start``. The first word of a multiframe carries both
+``member_frame_start`` and ``member_marker`` and is called the marker word.
+Its low 32 bits carry the fields of Table 2. The remaining bits of the marker
+word are payload and are carried through.
 
 .. table:: Table 2. Fields of the marker word
 
@@ -252,15 +253,15 @@ delay. The header is given in Table 6.
 A packet whose node field equals the block's ring address (``NODE_ADDRESS``,
 8'h2C) and whose command is 1 or 2, and whose header is followed in the next
 cycle by a valid word without ``cfg_in_start``, is answered. The status field
-of a request is not read. The block sets bit 3 of the
-command, writes the status, and for a read puts the read data into the data
-word. A write answer returns the request's data word unchanged. Every other packet, and every
-word that does not belong to a complete packet, is forwarded unchanged.
-An answer with a status other than ok carries 0 in its data word. Where
-several causes apply, the status is the first of unmapped, read only, busy
-and core not ready. A
-word leaves on ``cfg_out_*`` exactly 3 cycles of ``cfg_clk`` after it arrived,
-whether it was forwarded or answered, so that the ring's spacing is kept.
+of a request is not read. The block sets bit 3 of the command, writes the
+status, and for a read puts the read data into the data word. A write answer
+returns the request's data word unchanged. Every other packet, and every word
+that does not belong to a complete packet, is forwarded unchanged. An answer
+with a status other than ok carries 0 in its data word. Where several causes
+apply, the status is the first of unmapped, read only, busy and core not
+ready. A word leaves on ``cfg_out_*`` exactly 3 cycles of ``cfg_clk`` after it
+arrived, whether it was forwarded or answered, so that the ring's spacing is
+kept.
 
 .. table:: Table 7. Answer status
 
@@ -427,5 +428,5 @@ high. The core accepts a commit request only after it has seen the request
 low since its own reset.
 
 In ``test_mode`` with ``scan_en`` low, both synchronizers are bypassed, and
-the resets reach the registers through the reset pipelines alone, 4 edges after the pin for
-``rst_n`` and 1 edge after it for ``cfg_rst_n``.
+the resets reach the registers through the reset pipelines alone, 4 edges
+after the pin for ``rst_n`` and 1 edge after it for ``cfg_rst_n``.
