@@ -157,8 +157,9 @@ placed levels. A check whose miss is listed in `signoff/pending` is reported
 as a listed miss. The run ends with a line `ci: N passed, N listed misses,
 N failed`. On a clean clone of commit `66e6bfb`, whose code is that of
 the release 1.3 build's commit `f536fff`, and an empty home folder it ended
-with 23 passed, 0 listed misses and 0 failed in 38 minutes; later commits
-change only documents and run records.
+with 23 passed, 0 listed misses and 0 failed in 38 minutes, and the same
+on a clean clone of `c9c4228`, with the records of release 1.3, in 39
+minutes; later commits change only documents and run records.
 
 `make gds views handoff` builds both levels to GDS and collects the
 hand-off views (GDS, LEF abstract, Liberty of each corner, netlist, SPEF and
